@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # Macro clock pins off the net while the tree is built
 set hung {}
-foreach macro $leaf_clocked_macros {
+foreach macro $register_tree_macros {
     foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $macro"] -filter "is_clock == 1"] {
         lappend hung [sta::sta_to_db_pin $pin]
     }

@@ -2,7 +2,7 @@
 
 set corners {SS FF}
 source flow/load.tcl
-read_db $build/route.odb
+read_db $build/postroute.odb
 set reports $build/reports
 level_hook finish
 

@@ -122,7 +122,7 @@ proc record_stage {stage args} {
 
     set summary [open $reports/summary.txt w]
     puts $summary "$::level run record (ideal clocks before cts, SS setup, FF hold)"
-    foreach name {place cts grt route finish} {
+    foreach name {place cts grt route postroute finish} {
         if {[file exists $reports/record_$name.txt]} {
             set input [open $reports/record_$name.txt]
             puts -nonewline $summary [read $input]

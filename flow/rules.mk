@@ -6,6 +6,7 @@
 #   make LEVEL=rjd_bank cts             clock tree, setup repair at SS and hold repair at FF in cts.odb
 #   make LEVEL=rjd_bank grt             global route and repair on its parasitics in grt.odb
 #   make LEVEL=rjd_bank route           fill, detailed route and antenna check in route.odb
+#   make LEVEL=rjd_bank postroute       slew and hold ECO on the routed database's extraction, routed again
 #   make LEVEL=rjd_bank finish          final.odb, final.def, final.v, final.spef and their timing reports
 #   make LEVEL=rjd_bank gds             final.gds, streamed out by KLayout with the kit's cell layouts
 #   make LEVEL=rjd_bank views           views/LEVEL.lef and the Liberty models LEVEL_{slow,fast,typical}.lib
@@ -33,7 +34,7 @@ FLOW_YOSYS_VERSION = $(shell $(YOSYS) -V)
 FLOW_OPENROAD_VERSION = $(shell $(OPENROAD) -version)
 flow_hook = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
-.PHONY: synth floorplan pdn place cts grt route finish gds views views-early signoff-inputs flow-clean flow-force
+.PHONY: synth floorplan pdn place cts grt route postroute finish gds views views-early signoff-inputs flow-clean flow-force
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -42,13 +43,14 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+postroute: $(FLOW_BUILD)/postroute.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/views
 	rm -f $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/abc.constr $(FLOW_BUILD)/*.odb
-	rm -f $(FLOW_BUILD)/final.*
+	rm -f $(FLOW_BUILD)/final.* $(FLOW_BUILD)/route.spef
 
 # Stamps are remade on every run but change only with their content.
 flow-force:
@@ -59,7 +61,7 @@ define flow_stage
 	@echo "$(LEVEL): $(1)"
 	@start=$$(date +%s); \
 	LEVEL=$(LEVEL) THREADS=$(THREADS) $(2) >$(FLOW_BUILD)/logs/$(1).log 2>&1 || \
-	    { rm -f $$@; tail -n 30 $(FLOW_BUILD)/logs/$(1).log; echo "$(LEVEL): $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; }; \
+	    { rm -f $@; tail -n 30 $(FLOW_BUILD)/logs/$(1).log; echo "$(LEVEL): $(1) failed, see $(FLOW_BUILD)/logs/$(1).log"; exit 1; }; \
 	echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_BUILD)/logs/$(1).log
 endef
 
@@ -121,8 +123,16 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/grt.odb flow-force
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_stage,route,$(FLOW_OPENROAD_RUN) flow/route.tcl)
 
+# ECO on the routed database
+$(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/route.odb flow-force
+	@scripts/stamp.sh $@ $< flow/postroute.tcl flow/load.tcl \
+	    $(call flow_hook,postroute) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+
+$(FLOW_BUILD)/postroute.odb: $(FLOW_BUILD)/stamps/postroute
+	$(call flow_stage,postroute,$(FLOW_OPENROAD_RUN) flow/postroute.tcl)
+
 # Final database, DEF, netlist and SPEF
-$(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/route.odb flow-force
+$(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/postroute.odb flow-force
 	@scripts/stamp.sh $@ $< flow/finish.tcl flow/clock_report.tcl flow/load.tcl \
 	    $(call flow_hook,finish) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 

@@ -81,5 +81,5 @@ set empty_gds_cells {fakeram.*}
 set design_top $level
 set sdc_func constraints/${level}_func.sdc
 set flow_free_inputs {}
-set leaf_clocked_macros {}
+set register_tree_macros {}
 source flow/$level/settings.tcl

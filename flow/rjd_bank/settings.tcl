@@ -49,6 +49,6 @@ set flow_free_inputs {scan_en}
 
 # Clock tree
 # The tree builder would give the SRAMs a tree of their own. They are hung on
-# the register tree's nearest leaf instead, so that they see the clock as the
-# flops that talk to them do.
-set leaf_clocked_macros {fakeram_256x128}
+# the register tree after it is built instead, so that their clock follows the
+# flops' at every corner.
+set register_tree_macros {fakeram_256x128}

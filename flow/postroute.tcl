@@ -1,0 +1,79 @@
+# Last fixes on the routed database, by Vt swap only, timed on its own extraction
+
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/route.odb
+set reports $build/reports
+
+# The router in this OpenROAD starts over on every net once anything changes,
+# which costs the bank three and a half hours. Fixes here therefore swap a
+# cell for its SLVT twin of the same footprint and leave every wire as it is.
+proc faster_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master]} {
+        return ""
+    }
+    return [string range $master 0 end-1]SL
+}
+
+proc worst_slacks {} {
+    return [list [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
+}
+
+# Extraction, read back at each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/route.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+set clock_tree_built 1
+read_constraints
+report_check_types -max_slew -max_capacitance -violators > $reports/postroute_electrical.txt
+report_checks -path_delay min -scenes FF -format end -group_path_count 100 -slack_max 0 > $reports/postroute_hold.txt
+
+# Slew
+# The driver of each net with a pin over the limit becomes SLVT.
+set swapped 0
+set report [open $reports/postroute_electrical.txt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] || [catch {get_pins $name} pin]} {
+        continue
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set twin [faster_twin $driver]
+    if {$twin ne ""} {
+        replace_cell $driver $twin
+        incr swapped
+        puts "postroute: [get_full_name $driver] to $twin for the slew at $name"
+    }
+}
+close $report
+
+# Hold
+# A register that captures too early gets its clock leaf in SLVT, which
+# clocks it and its neighbours a little sooner. The swap stays only where
+# setup at SS holds and hold at FF improves.
+foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    set register [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+    set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+    set twin [faster_twin $leaf]
+    if {$twin eq ""} continue
+    lassign [worst_slacks] setup hold
+    set master [get_property $leaf ref_name]
+    replace_cell $leaf $twin
+    lassign [worst_slacks] new_setup new_hold
+    if {$new_setup < 0 || $new_hold <= $hold} {
+        replace_cell $leaf $master
+        puts "postroute: [get_full_name $leaf] kept, SLVT gave setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
+        continue
+    }
+    incr swapped
+    puts "postroute: [get_full_name $leaf] to $twin for [get_full_name $endpoint], hold [format %.1f $hold] to [format %.1f $new_hold] ps"
+}
+
+report_check_types -max_slew -max_capacitance -violators >> $reports/postroute_electrical.txt
+record_stage postroute "cells swapped" $swapped
+write_db $build/postroute.odb
