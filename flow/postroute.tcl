@@ -1,4 +1,6 @@
 # Last fixes on the routed database, by Vt swap only, timed on its own extraction
+# The swaps are written out for flow/postroute_apply.tcl, because extraction
+# drops the router's patches from the database in memory.
 
 set corners {SS FF}
 source flow/load.tcl
@@ -14,6 +16,12 @@ proc faster_twin {cell} {
         return ""
     }
     return [string range $master 0 end-1]SL
+}
+
+set swaps [dict create]
+proc swap {cell master} {
+    replace_cell $cell $master
+    dict set ::swaps [[sta::sta_to_db_inst $cell] getName] $master
 }
 
 proc worst_slacks {} {
@@ -34,7 +42,6 @@ report_checks -path_delay min -scenes FF -format end -group_path_count 100 -slac
 
 # Slew
 # The driver of each net with a pin over the limit becomes SLVT.
-set swapped 0
 set report [open $reports/postroute_electrical.txt]
 foreach line [split [read $report] \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name] || [catch {get_pins $name} pin]} {
@@ -43,8 +50,7 @@ foreach line [split [read $report] \n] {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
     set twin [faster_twin $driver]
     if {$twin ne ""} {
-        replace_cell $driver $twin
-        incr swapped
+        swap $driver $twin
         puts "postroute: [get_full_name $driver] to $twin for the slew at $name"
     }
 }
@@ -63,17 +69,20 @@ foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count
     if {$twin eq ""} continue
     lassign [worst_slacks] setup hold
     set master [get_property $leaf ref_name]
-    replace_cell $leaf $twin
+    swap $leaf $twin
     lassign [worst_slacks] new_setup new_hold
     if {$new_setup < 0 || $new_hold <= $hold} {
-        replace_cell $leaf $master
+        swap $leaf $master
         puts "postroute: [get_full_name $leaf] kept, SLVT gave setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
         continue
     }
-    incr swapped
     puts "postroute: [get_full_name $leaf] to $twin for [get_full_name $endpoint], hold [format %.1f $hold] to [format %.1f $new_hold] ps"
 }
 
 report_check_types -max_slew -max_capacitance -violators >> $reports/postroute_electrical.txt
-record_stage postroute "cells swapped" $swapped
-write_db $build/postroute.odb
+set output [open $build/postroute_swaps.txt w]
+dict for {name master} $swaps {
+    puts $output [list $name $master]
+}
+close $output
+record_stage postroute "cells swapped" [llength [lsearch -all -inline -glob [dict values $swaps] *_SL]]

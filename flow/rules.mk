@@ -125,11 +125,12 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
 
 # ECO on the routed database
 $(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/route.odb flow-force
-	@scripts/stamp.sh $@ $< flow/postroute.tcl flow/load.tcl \
+	@scripts/stamp.sh $@ $< flow/postroute.tcl flow/postroute_apply.tcl flow/load.tcl \
 	    $(call flow_hook,postroute) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
 $(FLOW_BUILD)/postroute.odb: $(FLOW_BUILD)/stamps/postroute
 	$(call flow_stage,postroute,$(FLOW_OPENROAD_RUN) flow/postroute.tcl)
+	$(call flow_stage,postroute_apply,$(FLOW_OPENROAD_RUN) flow/postroute_apply.tcl)
 
 # Final database, DEF, netlist and SPEF
 $(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/postroute.odb flow-force
