@@ -4,6 +4,7 @@
 #   make bench              signoff's design and bench checks at both levels
 #   make LEVEL=... STAGE    flow stages (flow/rules.mk lists them)
 #   make LEVEL=... checks   scan shift, four-state reset and target checks
+#   make signoff            both levels to GDS, full sign-off and the project's own checks
 
 SHELL := /bin/bash
 THREADS ?= 4
@@ -53,6 +54,19 @@ ci-early-top:
 
 ci-floorplan-check: ci-flow-bank
 	openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# Full build and sign-off
+# The bank comes first, since the top reads its views. A verdict of OPEN exits
+# 0 and a FAIL stops the build, so every level is judged before the next.
+.PHONY: signoff
+signoff:
+	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) gds views
+	signoff run signoff/rjd_bank.toml -j $(THREADS)
+	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) checks
+	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) gds
+	signoff run signoff/rjd_top.toml -j $(THREADS)
+	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) checks
+	$(MAKE) THREADS=$(THREADS) flat-timing
 
 # Project checks that signoff does not make, on the level's current databases
 .PHONY: checks check-scan check-reset check-targets

@@ -75,12 +75,15 @@ port_budget $core 444 {rst_n scan_en test_mode scan_in*} {scan_out*}
 port_budget $axi 444 {axi_rst_n} {}
 
 # Asynchronous resets
-# rst_n reaches only the clear pins of the core reset synchronizer here. Its
-# assertion is bounded to one core period from the pin, and its release is
-# synchronized by those two flops, so it has no hold check.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches only the clear pins of the core reset synchronizer here, and
+# its release is synchronized by those two flops, so it has no hold check. Its
+# assertion is bounded to two core periods from the outside register. The
+# input delay counts from the tree's mean arrival, which the bound can't
+# ignore, so one period would leave the wire less than nothing once the tree
+# is built (about 480 ps at SS, plus the 444 ps budget).
+set_max_delay 1778 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # axi_rst_n reaches only the clear pins of the AXI4-Lite reset synchronizer,
-# with the same bound and for the same reason
-set_max_delay 889 -ignore_clock_latency -from [get_ports axi_rst_n]
+# with one AXI4-Lite period as its bound and for the same reason
+set_max_delay 1778 -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]

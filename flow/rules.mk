@@ -102,7 +102,7 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/stamps/place
 # Clock tree
 $(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/place.odb flow-force
 	@scripts/stamp.sh $@ $< flow/cts.tcl flow/clock_report.tcl flow/load.tcl \
-	    $(call flow_hook,cts) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+	    $(call flow_hook,cts) $(FLOW_CTS_INPUTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/stamps/cts
 	$(call flow_stage,cts,$(FLOW_OPENROAD_RUN) flow/cts.tcl)

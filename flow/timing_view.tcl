@@ -14,3 +14,7 @@ set names {SS slow FF fast TT typical}
 set name [dict get $names $::env(CORNER)]
 file mkdir $build/views
 write_timing_model -library_name ${level}_$name -cell_name $level $build/views/${level}_$name.lib
+
+# Insertion delay at the level's registers, which the tree above leads by
+source flow/clock_report.tcl
+report_clock_tree $::env(CORNER) $build/views/${level}_clock_$name.txt

@@ -10,6 +10,10 @@ $(FLOW_BUILD)/stamps/bank_views: flow-force
 
 $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/stamps/bank_views
 
+# The tree's bank branch leads each bank by the insertion that its views report.
+FLOW_CTS_INPUTS := flow/rjd_top/bank_clock.tcl $(wildcard build/rjd_bank/views/rjd_bank_clock_*.txt \
+    build/rjd_top/bank_views/rjd_bank_clock_*.txt)
+
 # Trunk route
 .PHONY: trunks
 trunks: $(FLOW_BUILD)/reports/trunk_route.txt
