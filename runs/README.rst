@@ -23,4 +23,7 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-20  both        mutants, coverage    n/a         n/a        n/a        n/a         n/a       n/a    n/a         mutants.rst
 12-20  rjd_top     bench, depth 8       n/a         n/a        n/a        n/a         n/a       n/a    n/a         throughput.rst
 12-20  rjd_bank    sign-off on grt      n/a         n/a        n/a        n/a         n/a       17313  2,570       bank-signoff-grt.rst
+12-20  rjd_bank    detailed route       +23.9 ps    0          +1.2 ps    n/a         0         n/a    2,570       bank-route-signoff.rst
+12-21  rjd_bank    post-route Vt swap   +8.4 ps     0          +0.7 ps    n/a         0         18355  2,570       bank-route-signoff.rst
+12-21  rjd_bank    full sign-off, OPEN  +8.4 ps     0          +0.7 ps    n/a         0         18355  2,570       bank-route-signoff.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================
