@@ -5,6 +5,8 @@
 #   make LEVEL=... STAGE    flow stages (flow/rules.mk lists them)
 #   make LEVEL=... checks   scan shift, four-state reset and target checks
 #   make signoff            both levels to GDS, full sign-off and the project's own checks
+#   make handoff            the views for chip integration, gathered in build/handoff
+#   make flat-timing        the top and its eight banks timed flat with extracted parasitics
 
 SHELL := /bin/bash
 THREADS ?= 4
@@ -67,6 +69,27 @@ signoff:
 	signoff run signoff/rjd_top.toml -j $(THREADS)
 	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) checks
 	$(MAKE) THREADS=$(THREADS) flat-timing
+
+# Flat timing of the top with its eight banks (DEVELOP=1 runs without a top SPEF)
+FLAT_CORNERS ?= SS FF
+.PHONY: flat-timing
+flat-timing:
+	scripts/flat_timing.sh $(FLAT_CORNERS)
+
+# Views for chip integration
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) views
+	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) gds
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rjd_bank $(HANDOFF)/rjd_top
+	cp build/rjd_bank/views/rjd_bank.lef build/rjd_bank/views/rjd_bank_*.lib build/rjd_bank/synth.v \
+	    build/rjd_bank/final.v build/rjd_bank/final.spef build/rjd_bank/final.gds \
+	    constraints/rjd_bank_func.sdc constraints/rjd_bank_shift.sdc signoff/rjd_bank.toml $(HANDOFF)/rjd_bank/
+	cp build/rjd_top/synth.v build/rjd_top/final.v build/rjd_top/final.spef build/rjd_top/final.gds \
+	    constraints/rjd_top_func.sdc constraints/rjd_top_func_scan.sdc constraints/rjd_top_shift.sdc $(HANDOFF)/rjd_top/
+	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 
 # Project checks that signoff does not make, on the level's current databases
 .PHONY: checks check-scan check-reset check-targets

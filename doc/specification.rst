@@ -666,6 +666,29 @@ Static IR drop, bank and top                1% and 2%, planned    3% in all
 ``WQ_DEPTH``                                14                    8 to 14
 ==========================================  ====================  ==============
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``132ec5b``, the last change to ``rtl/``. The
+first full pass through routing and sign-off at both levels asked for no RTL
+change, and from here on an RTL change needs a reason from a report, a
+review or a failing test.
+
+The outline derived above is the one that joins the targets as a goal on
+``die_area_um2``:
+
+=========================  ==============================================
+Outline                    Value
+=========================  ==============================================
+Die width                  479.520 um
+Die height                 239.760 um
+Die area                   114,969.7 um2 (2.00:1)
+Bank partition             88.128 x 91.260 um (8,042.6 um2), 54% set
+Centre spine               107.136 um
+Band                       56.70 um
+Channels                   9.936 um
+=========================  ==============================================
+
 Verification
 ------------
 
