@@ -45,3 +45,48 @@ Both runs stopped with a Tcl error:
    the driver of the load's net.
 
 Both fixes are committed but have not been run yet.
+
+Repeatered branch
+=================
+
+Run: ``make LEVEL=rjd_top cts`` (8 threads) on the top placed with the
+routed bank's views, 432 to 449 s.
+
+The hook now builds its own branch for the eight bank ``clk`` pins before the
+register tree is built. A root buffer at the centre of the pins feeds a hub
+on each side and a buffer for each column of banks, all BUFx12f and never
+more than 75 um apart, with equal wire to every pin. BUFx4 stages took 55 to
+80 ps each at SS, and a stage every 50 um only made the branch later (201
+against 190 ps from the root to the pins). The branch is fed from the
+``clk`` port net, because even the earliest tree net left the banks 52 ps
+late at SS. The side that arrives early is then delayed one BUFx2 at a time
+and measured again after each, until the residual changes sign.
+
+The bank insertion delays come from the routed bank's own clock reports,
+written with its views: 199.4 ps at SS and 121.4 ps at FF.
+
+::
+
+    cts: bank clock mean residual SS +59.1, FF +45.2 ps
+    cts: bank clock mean residual, 3 delays on register_tree_side, SS -8.2, FF +7.7 ps
+    cts: axi_clk mean less clk mean, 18 delays on register_tree_side, SS -18.3, FF +2.4 ps
+
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+Bank       0      1      2      3      4      5      6      7
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+SS (ps)    -7.6   -7.9   -8.5   -8.9   -7.6   -7.9   -8.5   -8.9
+FF (ps)    +8.3   +8.0   +7.5   +7.2   +8.3   +8.0   +7.5   +7.2
+=========  =====  =====  =====  =====  =====  =====  =====  =====
+
+The top's ``clk`` flops arrive at a mean of 478.9 ps at SS and 278.8 ps at
+FF. Every bank is within the planned 20 ps at both corners, and the banks
+are within 1.3 ps of each other. ``axi_clk`` is balanced against the late
+end of its source-latency window (55 ps), so its own tree is about 55 ps
+shorter than ``clk``'s. Against the early end (30 ps) its registers are
+about 25 ps earlier than the ``clk`` registers, which the SDC's window puts
+in every crossing path. The 18 BUFx2 at its root add about 340 ps at SS that
+``clk`` does not share, and about 17 ps of that is derate.
+
+After the tree, setup at SS was -26.3 ps and hold at FF +4.0 ps, with 5,809
+hold buffers, most of them on scan paths, which the flow times with
+``scan_en`` free.
