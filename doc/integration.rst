@@ -163,17 +163,25 @@ chip must match or improve on:
 - About 10 by 5 bumps of each rail over the outline.
 
 The block's supply pins are its M9 straps, 1.6 um wide with one VDD and VSS
-pair every 10.8 um across the die. With sparser bumps the top's 2% must be
-analysed again. Static IR drop has not been analysed yet. The sixteen SRAMs
-take about 48 mW at full load, 3 mW each. That figure rests on the SRAM's
-typical-only Liberty and is an estimate.
+pair every 10.8 um across the die. Sign-off feeds the top at exactly this
+array: each bump is a 16 um pad, which feeds every strap of its rail that
+passes under it at points 4 um apart. That gives 50 VDD and 45 VSS bumps (375
+and 299 feed points), generated from the power grid by
+``scripts/bump_sources.py`` into the ``[power]`` table of the top's sign-off
+configuration. With sparser bumps the top's 2% must be analysed again. The
+bank is analysed fed over its 16 M5 supply pins, as the top's mesh lands on
+them, and drops 0.36% (2.5 mV) on its workload. The sixteen SRAMs take about
+52 mW, 3.2 mW each on the bank's workload. That figure rests on the SRAM's
+typical-only Liberty and is an estimate (R10).
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed databases. So far only the
-bank's abstract has been written, from its placed database, for the top's
-floorplan.
+``make handoff`` builds these views from the routed databases and gathers
+them in ``build/handoff``, with a checksum list. Each Liberty view of the bank
+is written in a session with that corner alone, from the bank's constraints
+without their driving cell, so that the views carry the bank's own
+clock-to-output at each corner.
 
 .. list-table::
    :header-rows: 1
