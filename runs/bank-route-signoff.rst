@@ -105,14 +105,17 @@ Clock latency (mean), skew         220 ps, 37 ps
 Port skew                          16 ps
 Power on the workload (TT)         11.49 mW, of which the SRAMs 6.47 mW
                                    (estimate, typical-only view)
-Static IR drop                     0.36% (2.5 mV), limit 1%
+Static IR drop                     0.43% (3.0 mV), limit 1%
 DRC                                0 beyond the stock block's markers
 Wire length, vias                  162,962 um, 245,968
 =================================  =====================================
 
-The IR figure is with the supplies fed over the bank's 16 M5 pin shapes,
-as the top feeds them. The SRAMs' power rests on their Liberty and is an
-estimate (R10).
+The IR figure is with the supplies fed only where the top's M8 mesh lands on
+the bank's M5 straps, 128 VDD and 144 VSS points taken from the top's grid
+by ``scripts/bank_landings.py`` (R20). Fed along the whole straps, the first
+run read 0.36% (2.5 mV), so the drop along a strap between landings is about
+0.5 mV, not the 8 mV that the review estimated. The SRAMs' power rests on
+their Liberty and is an estimate (R10).
 
 Not done
 --------
