@@ -67,3 +67,29 @@ later than the mean arrival that its input budget counts from. After the new
 global route, which again had no overflow, 92 pins remained over the slew
 limit, the worst at 362 ps, and three scan inputs short of hold by 1.9 ps at
 most.
+
+Detailed route
+--------------
+
+The route stage took 8,060 s at 8 threads, of which the detailed route took
+1 h 53 min and peaked at 29 GB. It ended with no violation:
+
+=========  ==========
+Pass       Violations
+=========  ==========
+0          14,901
+1          2,067
+2          1,400
+3          52
+4          13
+5          7
+6          0
+=========  ==========
+
+::
+
+    route  8060 s  setup WNS -118.7 TNS -195.5 ps  hold WNS FF -1.9 ps  cell area 6858.9 um2  DRC violations 0
+
+The setup figure is still the scan paths into the banks, which the flow times
+at the core clock. Hold misses by 1.9 ps at three scan inputs of the read
+return registers.
