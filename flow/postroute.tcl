@@ -58,25 +58,36 @@ close $report
 
 # Hold
 # A register that captures too early gets its clock leaf in SLVT, which
-# clocks it and its neighbours a little sooner. The swap stays only where
-# setup at SS holds and hold at FF improves.
-foreach path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -slack_max 0] {
-    set endpoint [get_property $path endpoint]
-    set register [get_cells -of_objects $endpoint]
+# clocks it and its neighbours a little sooner. The swap stays only where the
+# register's hold improves and neither worst slack gets worse.
+proc hold_slack {pin} {
+    return [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+}
+
+set endpoints [lmap path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -slack_max 0] {
+    get_full_name [get_property $path endpoint]
+}]
+foreach name [lsort -unique $endpoints] {
+    set endpoint [get_pins -quiet $name]
+    set register [get_cells -quiet -of_objects $endpoint]
+    if {![llength $register] || [get_property $register is_macro]} continue
     set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+    if {[llength $clock_pin] != 1} continue
     set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
     set twin [faster_twin $leaf]
     if {$twin eq ""} continue
     lassign [worst_slacks] setup hold
+    set before [hold_slack $endpoint]
     set master [get_property $leaf ref_name]
     swap $leaf $twin
     lassign [worst_slacks] new_setup new_hold
-    if {$new_setup < 0 || $new_hold <= $hold} {
+    set after [hold_slack $endpoint]
+    if {$after <= $before || $new_hold < $hold || $new_setup < min($setup, 0)} {
         swap $leaf $master
-        puts "postroute: [get_full_name $leaf] kept, SLVT gave setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
+        puts "postroute: [get_full_name $leaf] kept, SLVT gave [format %.1f $after] ps at $name, worst setup [format %.1f $new_setup] ps, hold [format %.1f $new_hold] ps"
         continue
     }
-    puts "postroute: [get_full_name $leaf] to $twin for [get_full_name $endpoint], hold [format %.1f $hold] to [format %.1f $new_hold] ps"
+    puts "postroute: [get_full_name $leaf] to $twin for $name, hold [format %.1f $before] to [format %.1f $after] ps"
 }
 
 report_check_types -max_slew -max_capacitance -violators >> $reports/postroute_electrical.txt
