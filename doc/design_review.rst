@@ -8,8 +8,8 @@ was fixed as below. Later changes to the plan (commit and credit parity, the
 data-symbol count, the LDPC issue rule, PPDU succession and the job-table
 limit) had the same review, in rows S1 to S5.
 
-Runs of the top-level testbench are named by their plusarg. "First full pass"
-marks a run that the flow does not reach yet.
+Runs of the top-level testbench are named by their plusarg. Records of flow
+and sign-off runs are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ marks a run that the flow does not reach yet.
      - Serious
      - ``symbol_cycles`` ends at the later of the last read and the last
        commit, with both ends printed.
-     - workload, and one workload run at depth 8 (first full pass)
+     - workload, and one workload run at depth 8 (``runs/throughput.rst``)
    * - R8
      - About 1,409 wires cross beside the centre against about 1,300 usable
        tracks in a 30 um band.
@@ -86,15 +86,16 @@ marks a run that the flow does not reach yet.
      - Serious
      - Each bank's ``clk`` pin is clocked early by its own insertion delay,
        with a residual of 20 ps or less.
-     - Flat timing at SS and FF, hold-cell count in the runs table (first
-       full pass)
+     - The top's clock-tree report: residual -8.9 to +8.3 ps at SS and FF
+       (``runs/top-clock-tree.rst``); flat timing at SS and FF
+       (``runs/first-full-pass.rst``)
    * - R10
      - Each SRAM counted at about 6 mW, its Liberty 3.03 mW plus 3 mW more.
      - Serious
      - Nothing added while the SRAM clock runs every cycle, the difference to
        3 mW added only where it is gated.
-     - Bank power report per SRAM, IR run with the SRAM figure as an estimate
-       (first full pass)
+     - Bank sign-off power: 6.47 mW for its two SRAMs on the workload, 3.2 mW
+       each, marked as an estimate (``runs/bank-route-signoff.rst``)
    * - R11
      - A transfer at the edge where reset asserts.
      - Lesser
@@ -121,8 +122,10 @@ marks a run that the flow does not reach yet.
      - ``clk`` and ``axi_clk`` skew at the registers that exchange data.
      - Lesser
      - ``axi_clk`` tree built to the ``clk`` tree's insertion delay, clocks
-       listed as related.
-     - Flat timing, crossings check (first full pass)
+       listed as related. The tree is balanced against the late end of the
+       source-latency window, so its own insertion is about 55 ps shorter.
+     - The top's clock-tree report (-18.3 ps at SS, +2.4 ps at FF), flat
+       timing and the crossings check (``runs/first-full-pass.rst``)
    * - R16
      - The bank's 723 pins cannot all reach its pin edge past the SRAMs.
      - Lesser
@@ -151,14 +154,16 @@ marks a run that the flow does not reach yet.
      - Lesser
      - Source-latency window of 30 to 55 ps in the SDC, alignment stated in
        the integration notes.
-     - Flat timing of paths between the domains at SS and FF (first full
-       pass)
+     - Flat timing of paths between the domains at SS and FF
+       (``runs/first-full-pass.rst``)
    * - R20
      - The drop along a bank strap between the top's landings is counted at
        neither level (about 8 mV).
      - Lesser
-     - The bank's IR run takes its sources at the top's landing points.
-     - Bank IR run compared with one fed along whole pins (first full pass)
+     - The bank's IR run takes its sources at the top's landing points
+       (``scripts/bank_landings.py``).
+     - Bank IR 0.43% fed at the landings against 0.36% fed along whole pins,
+       so about 0.5 mV along a strap (``runs/bank-route-signoff.rst``)
    * - S1
      - Commits without parity. Symbol 1's commits count toward symbol 0, and
        demap of symbol 0 starts before it is complete.

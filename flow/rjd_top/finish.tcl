@@ -10,3 +10,7 @@ if {[file exists $bank_gds]} {
     puts "finish: no $bank_gds, the banks stay empty in the GDS"
     set empty_gds_cells "$empty_gds_cells|rjd_bank"
 }
+
+# KLayout reads a relative LEF path from the DEF's folder, and without the
+# bank's abstract the mirrored banks land off their places in the GDS.
+set macro_lefs [lmap lef $macro_lefs {file normalize $lef}]
