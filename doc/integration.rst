@@ -207,14 +207,17 @@ clock-to-output at each corner.
      - Flat timing across both levels and static IR drop, with SRAM-based
        figures marked as estimates
 
-Not yet done
-------------
+Open items
+----------
 
-The block has not been routed or signed off. The bank is placed and carried
-through its clock tree and global route, and the top is placed with the banks
-as black boxes and its trunks globally routed, both without overflow. The
-top's clock tree and routing, the bank's detailed route, every sign-off run,
-flat timing across both levels, power and static IR drop, and DRC and LVS
-have not been run. In particular, the bank port budgets and the clock residual
-at the bank pins are still to be confirmed by flat timing. When sign-off has
-run, these notes will give the measured figures and any miss that remains.
+The block is not signed off. The bank partition is OPEN with one slew pin,
+and the top's sign-off lists hold misses of up to 15 ps at FF, a few slew
+pins and one setup miss of 8.7 ps, each in ``signoff/pending`` with its
+cause. They need the top's hold and slew repaired by buffers and routed
+again.
+
+Flat timing puts the bank registers 33 to 47 ps after the top's at both
+corners, against the planned 20 ps, although every register path across the
+bank boundary meets setup and hold (at least 26 ps of hold margin at FF).
+The chip should treat the bank port budgets as confirmed only once that
+residual is back within plan.

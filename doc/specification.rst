@@ -660,19 +660,25 @@ Centre spine                                107.136 um
 Channel width                               9.936 um              12 um
 Band width                                  56.70 um              from tracks
 Read latency ``L``                          10 cycles             13 cycles
-Clock residual at the bank pins             20 ps or less,
-                                            planned
-Static IR drop, bank and top                1% and 2%, planned    3% in all
+Clock residual at the bank pins             -8.9 to +8.3 ps       20 ps
+                                            after the tree,
+                                            +33 to +47.5 ps
+                                            flat, routed
+Static IR drop, bank and top                0.43% and TOPIR       1% and 2%
 ``WQ_DEPTH``                                14                    8 to 14
 ==========================================  ====================  ==============
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``132ec5b``, the last change to ``rtl/``. The
-first full pass through routing and sign-off at both levels asked for no RTL
-change, and from here on an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit ``132ec5b``, the last change to ``rtl/``. From
+here on an RTL change needs a reason from a report, a review or a failing
+test. The first full pass asks for one: the top's gate-level runs from random
+and all-ones starts stop at time 0 on the ``no_overflow`` assertion in
+``rjd_bank_wq``, because the bank's reset comes from a register that starts
+random and the assertion is not yet disabled. The assertion needs a guard
+until the first reset. It changes no logic, but it rebuilds the bank, whose
+route takes three and a half hours, so it waits for the next pass.
 
 The outline derived above is the one that joins the targets as a goal on
 ``die_area_um2``:
@@ -855,9 +861,10 @@ still has maximum-slew violations on the reset and ``test_mode`` fan-out (up
 to about 1,030 ps against 320 ps), which the stages after placement are to
 repair.
 
-These have not been run yet: the top's clock tree and routing, the bank's
-detailed route, every sign-off run, flat timing across both levels with the
-clock residual at the bank pins, power and static IR drop, and DRC and LVS.
+The first full pass has run every level through routing, GDS and the full
+sign-off, flat timing across both levels, and our own checks on the final
+netlists. Its results and the misses that remain are in the run records
+(``runs/first-full-pass.rst``) and in ``signoff/pending``.
 
 Sign-off plan
 -------------

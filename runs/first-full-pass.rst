@@ -69,3 +69,56 @@ FF      shift  +4,527 ps   -65.5 ps    +9,436 ps      +26.0 ps      +28.5..+42.0
   would recover most of it without new wiring, and is not done.
 - ``axi_clk`` is 27 to 30 ps later than ``clk`` at the registers, counting
   the late end of its source latency window.
+
+Top sign-off
+------------
+
+The first full run failed LVS on the GDS: KLayout had read the bank's
+abstract by a relative path from the DEF's folder, found nothing, and placed
+the four mirrored banks off their places (``gds/cells``). The finish hook
+now gives the path in full, and the run was started again on the new GDS,
+with the constant and unread ports listed under ``[[allow]]`` with their
+reasons from the interface.
+
+::
+
+    PASS  structure    7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst _34603_/B1 0.3335 ns (at most 0.32)
+    FAIL  slack        29 of 39 items passed
+            fail setup/func/SS: -0.008735 ns, u_scoreboard.picked_index[1]_reg/QN to u_scoreboard.pair[27][10]_reg/D; 4 of 21929 endpoints miss
+            fail hold/func/FF: -0.015035 ns, u_axil_regs.read_counter[21]_reg/QN to u_axil_regs.s_axi_rdata[21]_reg/D; 69 of 21926 endpoints miss
+            fail removal/shift/SS: -0.092102 ns, axi_rst_n to u_axi_reset_sync.stages[0]_reg/RESETN; 4 of 4 endpoints miss
+    PASS  crossings    4 of 4 items passed
+    PASS  bench        16 of 16 items passed
+    FAIL  gatesim      0 of 24 items passed
+            fail synth/test=latency: fails from seed1, seed2, seed3, ones: %Error: rjd_bank_wq.sv:192: Assertion failed in rjd_top_tb.dut.u_g_bank[6].u_bank.u_wq.no_overflow
+    PASS  lvs          7 of 7 items passed
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 2.951 % (at most 2), 20.7 mV at place19104 (188.622, 91.26)
+            fail drop/VSS: 40.436 % (at most 2), 283 mV at place16785 (332.181, 93.69)
+    PASS  routing      6 of 6 items passed
+
+Each failing item is in ``signoff/pending`` with its cause. In short:
+
+- Hold and slew need buffers, and buffers need the top routed again. The
+  Vt-swap ECO closed what it could without new wiring.
+- The removal misses are the reset inputs in the shift mode, whose SDC times
+  them against the propagated clock although they are held inactive during
+  shift. The shift constraints must say so.
+- The gate-level runs stop at time 0 on an assertion in the bank's RTL,
+  before the first reset disables it. That is the first RTL change after
+  freeze, and it changes no logic.
+- The VSS drop is one row: the band's lowest row, whose VSS rail runs along
+  the edge of the south banks' halo. All 920 pins over 2% lie in it, over
+  the whole width of the die, so the rail is fed only from its far ends. The
+  VDD drop is the spine where it meets the band, the densest logic, on M5
+  straps at twice the bank's pitch.
+
+Our own checks on the final netlists and database (``make LEVEL=rjd_top
+checks``) all pass: the five chains shift a pattern through in exactly their
+lengths (7,542, 7,550, 7,542, 7,551 and 50 flops), no control output is
+unknown after reset in the four-state simulation (21 outputs), SLVT is 0.5%
+of the cells, every plain channel is 9.936 um, every pin is on its edge and
+the die is 2.000 to 1.

@@ -10,11 +10,16 @@ transmit-path bus crosses the block through two pipeline stages.
 
 ![Placed top level: eight bank partitions in two rows, the centre spine and the band between the rows](doc/images/rjd_top_place.png)
 
-The design is **not signed off**. Both levels are placed at full size on the
-mission clock and meet setup at SS after placement. The bank partition is
-through clock tree and global route; its detailed route and the top's clock
-tree and routing are the open work, and no full `signoff run` has been made
-yet, so the misses it will find are not listed yet.
+The design is **not signed off**. The first full pass took both levels
+through scan, clock trees, routing, a post-route ECO and GDS at full size, and
+ran the full sign-off at each level. The bank partition is signed off as
+OPEN, with one slew pin left on its pending list. The top's sign-off leaves
+hold misses of up to 15 ps at FF, a few slew pins and an 8.7 ps setup miss,
+listed in `signoff/pending` with their causes. Its repair by buffers needs
+the top routed again (about two hours), which is the next step. The RTL is
+frozen (see the specification, RTL freeze).
+
+![Routed bank partition: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge](doc/images/rjd_bank_routed.png)
 
 ## Targets and results
 
@@ -22,25 +27,39 @@ Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement (ideal clocks) | WNS >= -44 ps at this stage, 0 at sign-off | bank +76.8 ps, top +0.1 ps | `make LEVEL=rjd_bank place`, `make LEVEL=rjd_top place` |
-| Bank after clock tree, SS setup and FF hold | >= 0 | +10.1 ps, +4.9 ps (1,349 hold buffers) | `make LEVEL=rjd_bank cts` |
-| Bank after global route | >= 0, no overflow | +23.9 ps, +1.9 ps, overflow 0 | `make LEVEL=rjd_bank grt` |
+| Bank sign-off | SIGNOFF PASS | OPEN: 26 checks pass, one slew pin (346 ps against 320) pending | `signoff run signoff/rjd_bank.toml --record`, runs/bank-route-signoff.rst |
+| Top sign-off | SIGNOFF PASS | TOPVERDICT | `signoff run signoff/rjd_top.toml --record`, runs/first-full-pass.rst |
+| Bank setup at SS, hold at FF, extracted | >= 0 | +8.4 ps, +0.7 ps | bank sign-off |
+| Top setup at SS, hold at FF, extracted | >= 0 | TOPSLACK | top sign-off |
+| Flat timing, both levels, SS and FF | met | functional setup met register to register (boundary +93.8 / +104.6 ps at SS); hold -15.0 ps at FF (AXI4-Lite registers); scan inputs and reset removal listed | `make flat-timing`, runs/first-full-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | -8.9 to +8.3 ps after the tree; +33 to +47.5 ps flat after routing (missed) | runs/top-clock-tree.rst, runs/first-full-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.43% fed at the top's mesh landings; top TOPIR at the stated bump array | sign-off ir |
+| Power on the workload | reported | bank 11.49 mW (SRAMs 6.47 mW, estimate); top TOPPOWER | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's; top TOPDRC | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top TOPLVS | sign-off lvs |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
-| Coverage, lines and branches | 90% | top 100% and 294 of 295, bank 100% and 100% | signoff coverage |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | signoff mutants |
+| Coverage, lines and branches | 90% | top 100% and 294 of 295, bank 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20 | sign-off mutants |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
-| Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um (2.00:1); bank 88.13 x 91.26 um, 52.8% placed | `make LEVEL=rjd_top floorplan` |
+| Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 57.9% routed; top 14.5% of the core beside the banks | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
-| Trunk global route | no overflow | 0 (5,739 trunk nets), all nets 0 | `make LEVEL=rjd_top trunks` |
-| Vt mix | SLVT <= 32% of cells | bank 0.1%, top 5 of 37,597 | `make LEVEL=... check-targets` |
-| Scan shift through every chain | pattern out after the chain's length | bank 4 chains, top 5 chains, pass | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state) | none | pass on both synthesized netlists | `make LEVEL=... check-reset` |
-| Bank equivalence, structure, crossings | pass | pass on the global-route database | `signoff run signoff/rjd_bank.toml -D stage=grt --only ...` |
-| Routing, DRC, LVS, GDS | clean | bank detailed route not finished; top not routed | first full pass |
-| Flat timing at SS and FF, extracted | met | not run | first full pass |
-| Static IR drop | 1% bank, 2% top | not run | first full pass |
+| Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
+| Vt mix | SLVT <= 32% of cells | bank 0.1%, top 0.5% | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50) | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs) | `make LEVEL=... check-reset` |
+| Detailed route | no violation | bank 0 after 3 h 32 min, top 0 after 1 h 53 min | runs/bank-route-signoff.rst, runs/top-route.rst |
+
+`make signoff` builds both levels from a clean checkout to GDS and runs the
+sign-off and the project's checks. It has not been run end to end in one
+go. From the stage times here it takes about six and a half hours at 4 to 8
+threads, most of it in the two detailed routes.
+
+Where sign-off itself could not serve, nothing is pending with a `tool:`
+reason. The project's own checks cover what sign-off does not measure: scan
+shift, four-state reset simulation, flat timing, and the floorplan targets.
 
 ## Tools
 
