@@ -664,7 +664,9 @@ Clock residual at the bank pins             -8.9 to +8.3 ps       20 ps
                                             after the tree,
                                             +33 to +47.5 ps
                                             flat, routed
-Static IR drop, bank and top                0.43% and TOPIR       1% and 2%
+Static IR drop, bank and top                0.43%, top 2.95%      1% and 2%
+                                            (VDD) and 40.4%
+                                            (VSS), open
 ``WQ_DEPTH``                                14                    8 to 14
 ==========================================  ====================  ==============
 

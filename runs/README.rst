@@ -26,4 +26,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-20  rjd_bank    detailed route       +23.9 ps    0          +1.2 ps    n/a         0         n/a    2,570       bank-route-signoff.rst
 12-21  rjd_bank    post-route Vt swap   +8.4 ps     0          +0.7 ps    n/a         0         18355  2,570       bank-route-signoff.rst
 12-21  rjd_bank    full sign-off, OPEN  +8.4 ps     0          +0.7 ps    n/a         0         18355  2,570       bank-route-signoff.rst
+12-21  rjd_top     clock tree           -26.3 ps    -39.0 ps   +4.0 ps    n/a         n/a       n/a    6,738       top-clock-tree.rst
+12-21  rjd_top     global route         -125.4 ps   -139.3 ps  -17.9 ps   0           n/a       n/a    6,800       top-route.rst
+12-21  rjd_top     detailed route       -118.7 ps   -195.5 ps  -1.9 ps    0           0         n/a    6,859       top-route.rst
+12-21  rjd_top     post-route Vt swap   -8.7 ps     -26.7 ps   -15.0 ps   n/a         0         48142  6,859       first-full-pass.rst
+12-21  rjd_top     full sign-off        -8.7 ps     n/a        -15.0 ps   n/a         0         48142  6,859       first-full-pass.rst
+12-21  both        flat timing          -90.8 ps    -136.0 ps  -15.0 ps   n/a         n/a       n/a    n/a         first-full-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -30,13 +30,13 @@ Each figure names the run that made it; the records are in `runs/`.
 | Bank sign-off | SIGNOFF PASS | OPEN: 26 checks pass, one slew pin (346 ps against 320) pending | `signoff run signoff/rjd_bank.toml --record`, runs/bank-route-signoff.rst |
 | Top sign-off | SIGNOFF PASS | TOPVERDICT | `signoff run signoff/rjd_top.toml --record`, runs/first-full-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +8.4 ps, +0.7 ps | bank sign-off |
-| Top setup at SS, hold at FF, extracted | >= 0 | TOPSLACK | top sign-off |
+| Top setup at SS, hold at FF, extracted | >= 0 | -8.7 ps (4 endpoints), -15.0 ps (69 endpoints); reset removal in shift -92 ps | top sign-off |
 | Flat timing, both levels, SS and FF | met | functional setup met register to register (boundary +93.8 / +104.6 ps at SS); hold -15.0 ps at FF (AXI4-Lite registers); scan inputs and reset removal listed | `make flat-timing`, runs/first-full-pass.rst |
 | Bank clock residual at the bank pins | 20 ps or less | -8.9 to +8.3 ps after the tree; +33 to +47.5 ps flat after routing (missed) | runs/top-clock-tree.rst, runs/first-full-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.43% fed at the top's mesh landings; top TOPIR at the stated bump array | sign-off ir |
+| Static IR drop | bank 1%, top 2% | bank 0.43% fed at the top's mesh landings; top VDD 2.95% and VSS 40.4% at the stated bump array (one row's VSS rail unjoined), both pending | sign-off ir |
 | Power on the workload | reported | bank 11.49 mW (SRAMs 6.47 mW, estimate); top TOPPOWER | sign-off power |
 | Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's; top TOPDRC | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass; top TOPLVS | sign-off lvs |
+| LVS (metal traced to the cells' pins) | clean | bank pass, top pass | sign-off lvs |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
