@@ -122,3 +122,35 @@ lengths (7,542, 7,550, 7,542, 7,551 and 50 flops), no control output is
 unknown after reset in the four-state simulation (21 outputs), SLVT is 0.5%
 of the cells, every plain channel is 9.936 um, every pin is on its edge and
 the die is 2.000 to 1.
+
+The rest of the run:
+
+::
+
+    FAIL  drc          3 of 5 items passed, 2250 s
+            fail rule/M4.W.3: 1138 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (296.70, 85.30) in rjd_top and 1137 more; stock blocks have none
+            fail rule/M6.W.2: 449 of 'Max. vertical width of M6 : 640nm' at (241.78, 90.77) in rjd_top and 448 more; stock blocks have none
+    FAIL  clocks       11 of 16 items passed
+            fail port_skew/func/SS/clk: 0.1129 ns (at most 0.04445), u_txb_stage1.out_valid_reg/CLK at 0.5104, mean 0.3975; 2 of 2549 port registers over
+            fail slew/func/TT: 180.86 ps (at most 60), u_wr_alloc.wr_valid[29]_reg/CLK; 1 of 8623 pins over
+    OPEN  levels       0 of 1 items passed
+            fail rjd_bank: build/signoff/rjd_bank/report.json says OPEN [open: listed at the block's level]
+    PASS  goals        2 of 2 items passed
+    SIGNOFF FAIL rjd_top (not signed off): 22 passed; failed: gatesim, ir, drc, slack, clocks, electrical; open: levels
+
+=============================  ============================================
+Figure                         Value
+=============================  ============================================
+Power on the workload (TT)     130.3 mW, of which the eight banks 91.9 mW
+                               (their SRAMs an estimate) and the clock 9.7 mW
+Static IR drop                 VDD 2.95%, VSS 40.4% (limit 2%)
+Clock latency, skew            418 ps, 158 ps (the top's own registers)
+Cells, all levels              152,906 (top 48,142 placed)
+Wire length                    1,048 mm at the top
+DRC                            1,587 markers of two classes beyond a stock
+                               block's
+=============================  ============================================
+
+The two DRC classes were found in the last minutes of this pass and their
+layouts were not read. The likely causes are named in ``signoff/pending``.
+The whole top sign-off run took 2,250 s at 13 cores.
