@@ -1,5 +1,11 @@
 # Top route hook: hold and slew repair after the global-route stage's hold buffers
 
+# The stage has estimated parasitics from the global route and then placed
+# the fill. The estimator stops on that state (EST-0104) until the fill is
+# taken out again and the parasitics come from placement.
+remove_fillers
+estimate_parasitics -placement
+
 # Bank clock branch names
 # The branch's nets carry the names of the buffers that drive them, and a
 # SPEF reader then takes the net's nodes for that buffer's pins and drops the
@@ -20,7 +26,6 @@ foreach net [$block getNets] {
 # test_mode is held at 0 by case analysis, and repair_design leaves such a net
 # alone, so its one input buffer drove fourteen pins across 390 um (1.3 ns of
 # slew). The case analysis is lifted while the net is buffered.
-remove_fillers
 global_route
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
