@@ -11,6 +11,11 @@
 SHELL := /bin/bash
 THREADS ?= 4
 
+# Each level's flow runs at one fixed thread count, which its stamps record,
+# so that its runs repeat exactly: the bank at 4 and the top at 8.
+BANK_THREADS := 4
+TOP_THREADS := 8
+
 include flow/rules.mk
 
 SIGNOFF_CHECKS ?= lock,design,bench
@@ -49,13 +54,13 @@ ci-bench-top:
 	signoff run signoff/rjd_top.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/rjd_top
 
 ci-flow-bank:
-	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) place
+	$(MAKE) LEVEL=rjd_bank THREADS=$(BANK_THREADS) place
 
 ci-early-bank: ci-flow-bank
 	signoff run signoff/rjd_bank.toml -j $(THREADS) --early build/rjd_bank/place.odb --out build/signoff-ci/rjd_bank.early
 
 ci-early-top:
-	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) synth
+	$(MAKE) LEVEL=rjd_top THREADS=$(TOP_THREADS) synth
 	signoff run signoff/rjd_top.toml -j $(THREADS) --early build/rjd_top/synth.v --out build/signoff-ci/rjd_top.early
 
 ci-floorplan-check: ci-flow-bank
@@ -66,12 +71,12 @@ ci-floorplan-check: ci-flow-bank
 # 0 and a FAIL stops the build, so every level is judged before the next.
 .PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) gds views
+	$(MAKE) LEVEL=rjd_bank THREADS=$(BANK_THREADS) gds views
 	signoff run signoff/rjd_bank.toml -j $(THREADS)
-	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) checks
-	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) gds
+	$(MAKE) LEVEL=rjd_bank THREADS=$(BANK_THREADS) checks
+	$(MAKE) LEVEL=rjd_top THREADS=$(TOP_THREADS) gds
 	signoff run signoff/rjd_top.toml -j $(THREADS)
-	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) checks
+	$(MAKE) LEVEL=rjd_top THREADS=$(TOP_THREADS) checks
 	$(MAKE) THREADS=$(THREADS) flat-timing
 
 # Flat timing of the top with its eight banks (DEVELOP=1 runs without a top SPEF)
@@ -84,8 +89,8 @@ flat-timing:
 HANDOFF := build/handoff
 .PHONY: handoff
 handoff:
-	$(MAKE) LEVEL=rjd_bank THREADS=$(THREADS) views
-	$(MAKE) LEVEL=rjd_top THREADS=$(THREADS) gds
+	$(MAKE) LEVEL=rjd_bank THREADS=$(BANK_THREADS) views
+	$(MAKE) LEVEL=rjd_top THREADS=$(TOP_THREADS) gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rjd_bank $(HANDOFF)/rjd_top
 	cp build/rjd_bank/views/rjd_bank.lef build/rjd_bank/views/rjd_bank_*.lib build/rjd_bank/synth.v \

@@ -48,3 +48,15 @@ write_area_report $reports/final_area.txt
 save_image -resolution 0.08 -display_option {Layers/M5 false} $reports/final.png
 
 record_stage finish parasitics extracted
+
+# The run record in flow order, with the ECO stage's line after the route's
+set summary [open $reports/summary.txt w]
+puts $summary "$level run record (ideal clocks before cts, SS setup, FF hold)"
+foreach name {place cts grt route eco postroute finish} {
+    if {[file exists $reports/record_$name.txt]} {
+        set input [open $reports/record_$name.txt]
+        puts -nonewline $summary [read $input]
+        close $input
+    }
+}
+close $summary

@@ -4,7 +4,7 @@
 
 set corners {SS FF}
 source flow/load.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set reports $build/reports
 
 # The router in this OpenROAD starts over on every net once anything changes,
@@ -31,9 +31,9 @@ proc worst_slacks {} {
 # Extraction, read back at each corner
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $build/route.spef
+write_spef $build/eco.spef
 foreach corner $corners {
-    read_spef -corner $corner $build/route.spef
+    read_spef -corner $corner $build/eco.spef
 }
 set clock_tree_built 1
 read_constraints

@@ -1,7 +1,7 @@
 # Vt swaps of the post-route stage, applied to the routed database as it was written
 
 source flow/settings.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 set input [open $build/postroute_swaps.txt]

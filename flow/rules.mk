@@ -6,7 +6,8 @@
 #   make LEVEL=rjd_bank cts             clock tree, setup repair at SS and hold repair at FF in cts.odb
 #   make LEVEL=rjd_bank grt             global route and repair on its parasitics in grt.odb
 #   make LEVEL=rjd_bank route           fill, detailed route and antenna check in route.odb
-#   make LEVEL=rjd_bank postroute       slew and hold ECO on the routed database's extraction, routed again
+#   make LEVEL=rjd_bank eco             hold, slew and clock ECO on the routed database's extraction, routed again, in eco.odb
+#   make LEVEL=rjd_bank postroute       Vt swaps on the ECO's extraction, with no new wires, in postroute.odb
 #   make LEVEL=rjd_bank finish          final.odb, final.def, final.v, final.spef and their timing reports
 #   make LEVEL=rjd_bank gds             final.gds, streamed out by KLayout with the kit's cell layouts
 #   make LEVEL=rjd_bank views           views/LEVEL.lef and the Liberty models LEVEL_{slow,fast,typical}.lib
@@ -34,7 +35,7 @@ FLOW_YOSYS_VERSION = $(shell $(YOSYS) -V)
 FLOW_OPENROAD_VERSION = $(shell $(OPENROAD) -version)
 flow_hook = $(wildcard flow/$(LEVEL)/$(1).tcl)
 
-.PHONY: synth floorplan pdn place cts grt route postroute finish gds views views-early signoff-inputs flow-clean flow-force
+.PHONY: synth floorplan pdn place cts grt route eco postroute finish gds views views-early signoff-inputs flow-clean flow-force
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -43,6 +44,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 postroute: $(FLOW_BUILD)/postroute.odb
 finish: $(FLOW_BUILD)/final.odb
 gds: $(FLOW_BUILD)/final.gds
@@ -50,7 +52,7 @@ gds: $(FLOW_BUILD)/final.gds
 flow-clean:
 	rm -rf $(FLOW_BUILD)/stamps $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/views
 	rm -f $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/abc.constr $(FLOW_BUILD)/*.odb
-	rm -f $(FLOW_BUILD)/final.* $(FLOW_BUILD)/route.spef
+	rm -f $(FLOW_BUILD)/final.* $(FLOW_BUILD)/*.spef
 
 # Stamps are remade on every run but change only with their content.
 flow-force:
@@ -123,8 +125,17 @@ $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/grt.odb flow-force
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/stamps/route
 	$(call flow_stage,route,$(FLOW_OPENROAD_RUN) flow/route.tcl)
 
-# ECO on the routed database
-$(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/route.odb flow-force
+# ECO on the routed database: extraction, then repair and routing of the changes
+$(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/route.odb flow-force
+	@scripts/stamp.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/load.tcl \
+	    $(call flow_hook,eco) $(FLOW_ECO_INPUTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco
+	$(call flow_stage,eco_extract,$(FLOW_OPENROAD_RUN) flow/eco_extract.tcl)
+	$(call flow_stage,eco,$(FLOW_OPENROAD_RUN) flow/eco.tcl)
+
+# Vt swaps on the ECO's extraction
+$(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/eco.odb flow-force
 	@scripts/stamp.sh $@ $< flow/postroute.tcl flow/postroute_apply.tcl flow/load.tcl \
 	    $(call flow_hook,postroute) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 

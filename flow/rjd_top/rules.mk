@@ -43,3 +43,6 @@ bank-clock: $(FLOW_BUILD)/reports/final_bank_clock.txt
 
 $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top/bank_clock.tcl flow/rjd_top/bank_clock_report.tcl
 	$(call flow_stage,bank_clock,$(FLOW_OPENROAD_RUN) flow/rjd_top/bank_clock_report.tcl)
+
+# The ECO's clock balance reads the same clock reports.
+FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS)

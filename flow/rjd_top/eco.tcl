@@ -1,0 +1,181 @@
+# Top ECO hook: bank and axi_clk clock balance on the extraction
+# The clock-tree stage aimed each balance at minus the shift that routing gave
+# on the first full pass. On the second pass routing shifted less at SS, and
+# flat timing read the banks' registers 12.5 to 28.9 ps early at SS (limit
+# 20 ps) and -4.3 to +7.9 ps at FF, and the axi_clk flops 24.2 ps early at SS
+# and 3.5 ps at FF. Here a buffer ahead of a bank branch net, or at the root
+# of the axi_clk tree, delays the late side by what the extraction measures.
+
+source flow/rjd_top/bank_clock.tcl
+
+# The residual that flat timing reads is the bank's registers' mean less the
+# top flops' mean. The bank's clock report, written with an ideal clk pin,
+# gives 9.5 ps less insertion at SS and 4.3 ps less at FF than flat timing
+# found inside the banks with the routed tree's slew at the pin (second pass,
+# flat timing against the same databases' bank clock report). Both balances
+# work on the flat figure.
+set view_to_flat {SS 9.5 FF 4.3}
+set balance_corners {SS FF}
+
+# Delay candidates, each a list of buffers in series. A strong buffer at the
+# driver takes over the branch's long wire and adds about one stage; a BUFx2
+# ahead of a single load adds its own delay alone.
+set delay_candidates {
+    {BUFx12f_ASAP7_75t_SL}
+    {BUFx12f_ASAP7_75t_L}
+    {BUFx8_ASAP7_75t_L}
+    {BUFx6f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_L}
+    {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+
+proc eco_pin {iterm} {
+    return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# New nets get placement estimates, net by net, so the extraction stays on the rest.
+proc estimate_net {net} {
+    est::estimate_parasitic_net [sta::find_net [$net getName]]
+}
+
+proc load_driver {iterm} {
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            return [$other getInst]
+        }
+    }
+    return ""
+}
+
+# A chain of buffers ahead of some loads of a net, at the driver's place
+set eco_delay_count 0
+proc insert_delays {net iterms cells} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        set bterm [lindex [$net getBTerms] 0]
+        set box [lindex [$bterm getBPins] 0]
+        set box [$box getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$driver getAvgXY] found x y
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set added {}
+    foreach cell $cells {
+        set name eco_clock_delay_[incr ::eco_delay_count]
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name $name -net_name $name \
+            -location $location -load_pins [lmap iterm $iterms {eco_pin $iterm}]
+        # insert_buffer may rename the buffer, so it is found as the loads' new driver.
+        set inst [load_driver [lindex $iterms 0]]
+        if {$inst eq "" || $inst in $added || [[$inst getMaster] getName] ne $cell} {
+            error "eco: insert_buffer put no $name ahead of [[[lindex $iterms 0] getInst] getName]"
+        }
+        lappend added $inst
+        estimate_net $net
+        estimate_net [[$inst findITerm Y] getNet]
+        set net [[$inst findITerm Y] getNet]
+        $net setSigType CLOCK
+    }
+    return $added
+}
+
+proc remove_delays {added} {
+    foreach inst [lreverse $added] {
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $inst} {
+                $iterm disconnect
+                $iterm connect $input
+            }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        estimate_net $input
+    }
+}
+
+proc worst_abs {values} {
+    return [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+}
+
+# Try each candidate ahead of the loads; keep the one that most lowers the
+# worst residual of the measure, by at least 2 ps, or none.
+proc balance_delay {label net iterms measure} {
+    set best [{*}$measure]
+    set best_cells {}
+    puts "eco: $label residual [join [lmap c $::balance_corners v $best {format "%s %+.1f" $c $v}] {, }] ps"
+    foreach cells $::delay_candidates {
+        set added [insert_delays $net $iterms $cells]
+        set trial [{*}$measure]
+        remove_delays $added
+        puts "eco: $label with $cells: [join [lmap c $::balance_corners v $trial {format "%s %+.1f" $c $v}] {, }] ps"
+        if {[worst_abs $trial] < [worst_abs $best] - 2.0} {
+            set best $trial
+            set best_cells $cells
+        }
+    }
+    if {[llength $best_cells]} {
+        insert_delays $net $iterms $best_cells
+        puts "eco: $label gets $best_cells, [join [lmap c $::balance_corners v [{*}$measure] {format "%s %+.1f" $c $v}] {, }] ps"
+    } else {
+        puts "eco: $label unchanged"
+    }
+}
+
+# Flat-timing residual of some banks' clk pins, per corner (their worst)
+proc bank_net_residual {iterms clk_flops} {
+    set values {}
+    foreach corner $::balance_corners {
+        sta::worst_slack -max
+        set top [mean_arrival $clk_flops $corner clk]
+        set worst 0.0
+        foreach iterm $iterms {
+            set residual [expr {[clock_arrival [eco_pin $iterm] $corner clk] + [bank_insertion $corner] \
+                + [dict get $::view_to_flat $corner] - $top}]
+            if {abs($residual) > abs($worst)} {
+                set worst $residual
+            }
+        }
+        lappend values $worst
+    }
+    return $values
+}
+
+proc axi_net_residual {axi_flops clk_flops} {
+    set values {}
+    foreach corner $::balance_corners {
+        lappend values [expr {[mean_arrival $axi_flops $corner axi_clk] - [mean_arrival $clk_flops $corner clk]}]
+    }
+    return $values
+}
+
+write_bank_clock_report $reports/eco_bank_clock_before.txt
+set clk_flops [flop_clock_pins clk]
+set axi_flops [flop_clock_pins axi_clk]
+
+# Bank branch nets, each with the banks' clk pins that it drives
+set bank_nets [dict create]
+foreach pin [bank_clock_pins] {
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm clk]
+    dict lappend bank_nets [[$iterm getNet] getName] $iterm
+}
+dict for {name iterms} $bank_nets {
+    set net [[ord::get_db_block] findNet $name]
+    balance_delay "banks on $name" $net $iterms [list bank_net_residual $iterms $clk_flops]
+}
+
+# axi_clk tree at its root: every load of the port's net
+set axi_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
+balance_delay "axi_clk tree" $axi_net [$axi_net getITerms] [list axi_net_residual $axi_flops $clk_flops]
+
+write_bank_clock_report $reports/eco_bank_clock_after.txt
