@@ -12,8 +12,10 @@ SHELL := /bin/bash
 THREADS ?= 4
 
 # Each level's flow runs at one fixed thread count, which its stamps record,
-# so that its runs repeat exactly: the bank at 4 and the top at 8.
-BANK_THREADS := 4
+# so that its runs repeat exactly: 8 at both levels. The bank ran at 4 until
+# its detailed route (3 h 32 min at 4 threads) became the longest step ahead
+# of the top's ECO, which reads the bank's final views.
+BANK_THREADS := 8
 TOP_THREADS := 8
 
 include flow/rules.mk

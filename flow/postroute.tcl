@@ -7,9 +7,10 @@ source flow/load.tcl
 read_db $build/eco.odb
 set reports $build/reports
 
-# The router in this OpenROAD starts over on every net once anything changes,
-# which costs the bank three and a half hours. Fixes here therefore swap a
-# cell for its SLVT twin of the same footprint and leave every wire as it is.
+# The ECO stage ahead of this one adds and resizes cells and routes their nets
+# again. Fixes here only swap a cell for its SLVT twin of the same footprint
+# and leave every wire as it is, so that no routing follows the extraction
+# that they are judged on.
 proc faster_twin {cell} {
     set master [get_property $cell ref_name]
     if {![string match *_ASAP7_75t_L $master]} {
