@@ -76,6 +76,44 @@ lappend summary [eco_summary hold]
 est::set_parasitics_src placement
 repair_design -slew_margin $eco_slew_margin
 lappend summary [eco_summary slew]
+
+# repair_design judges each net on its placement estimate. On the bank's
+# routed database that left two nets under the limit whose extraction reads
+# 26 pins up to 361 ps against 320. Each signal net that still has a pin over
+# the limit is repaired again on its own, with a margin that rises until its
+# estimate reaches the limit; hold is then repaired once more.
+proc slew_violating_nets {file} {
+    report_check_types -max_slew -violators > $file
+    set nets [dict create]
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
+            && ![catch {get_pins $name} pin]} {
+            set net [get_nets -of_objects $pin]
+            if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    close $report
+    return $nets
+}
+set max_length [rsz::check_max_wire_length 0 false]
+foreach margin {25 40 55 70} {
+    set nets [slew_violating_nets $reports/eco_slew_nets.txt]
+    puts "eco: [dict size $nets] nets with a pin over the slew limit, margin $margin%"
+    if {![dict size $nets]} {
+        break
+    }
+    est::set_parasitics_src placement
+    dict for {name net} $nets {
+        rsz::repair_net_cmd $net $max_length $margin 0
+    }
+}
+lappend summary [eco_summary nets]
+est::set_parasitics_src placement
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+lappend summary [eco_summary rehold]
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_after_electrical.txt
 report_checks -path_delay min -corner FF -format end -group_path_count 50 -slack_max 5 > $reports/eco_after_hold.txt
 
