@@ -99,42 +99,51 @@ proc setup_slack {pin} {
     return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
 }
 
-# The paths are read out before the first swap, which would void them.
+# The paths are read out before the first swap, which would void them. A
+# swap can leave the endpoint failing on another path, so the paths are read
+# again after each round, for up to six rounds, until a round swaps nothing.
 report_checks -path_delay max -scenes SS -format end -group_path_count 50 -slack_max 0 > $reports/postroute_setup.txt
-set failing {}
-foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -slack_max 0] {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] && [get_property $pin direction] eq "output"} {
-            set cells [linsert $cells 0 [get_full_name $cell]]
+for {set round 1} {$round <= 6} {incr round} {
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -slack_max 0] {
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set cell [get_cells -quiet -of_objects $pin]
+            if {[llength $cell] && [get_property $pin direction] eq "output"} {
+                set cells [linsert $cells 0 [get_full_name $cell]]
+            }
+        }
+        lappend failing [list [get_full_name [get_property $path endpoint]] $cells]
+    }
+    set swapped 0
+    foreach entry $failing {
+        lassign $entry name cells
+        set endpoint [get_pins -quiet $name]
+        if {![llength $endpoint]} {
+            set endpoint [get_ports $name]
+        }
+        foreach cell_name $cells {
+            set cell [get_cells $cell_name]
+            set twin [faster_twin $cell]
+            if {$twin eq ""} continue
+            set before [setup_slack $endpoint]
+            if {$before >= 0} break
+            lassign [worst_slacks] setup hold
+            set master [get_property $cell ref_name]
+            swap $cell $twin
+            lassign [worst_slacks] new_setup new_hold
+            set after [setup_slack $endpoint]
+            if {$after <= $before || $new_hold < min($hold, 0)} {
+                swap $cell $master
+                continue
+            }
+            incr swapped
+            puts "postroute: round $round, $cell_name to $twin for $name, setup [format %.1f $before] to [format %.1f $after] ps"
         }
     }
-    lappend failing [list [get_full_name [get_property $path endpoint]] $cells]
-}
-foreach entry $failing {
-    lassign $entry name cells
-    set endpoint [get_pins -quiet $name]
-    if {![llength $endpoint]} {
-        set endpoint [get_ports $name]
-    }
-    foreach cell_name $cells {
-        set cell [get_cells $cell_name]
-        set twin [faster_twin $cell]
-        if {$twin eq ""} continue
-        set before [setup_slack $endpoint]
-        if {$before >= 0} break
-        lassign [worst_slacks] setup hold
-        set master [get_property $cell ref_name]
-        swap $cell $twin
-        lassign [worst_slacks] new_setup new_hold
-        set after [setup_slack $endpoint]
-        if {$after <= $before || $new_hold < min($hold, 0)} {
-            swap $cell $master
-            continue
-        }
-        puts "postroute: $cell_name to $twin for $name, setup [format %.1f $before] to [format %.1f $after] ps"
+    if {!$swapped} {
+        break
     }
 }
 
