@@ -42,4 +42,15 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-21  rjd_top     post-route (2)       -6.2 ps     -6.2 ps    -8.0 ps    n/a         0         49046  6,945       second-pass.rst
 12-21  rjd_top     sign-off, part       met         0          -8.0 ps    n/a         n/a       49046  6,945       second-pass.rst
 12-21  both        flat timing (2)      +12.1 ps    0          -8.0 ps    n/a         n/a       n/a    n/a         second-pass.rst
+12-21  rjd_bank    placement, 8 thr     +76.8 ps    0          n/a        n/a         n/a       18355  2,344       third-pass.rst
+12-21  rjd_bank    detailed route (2)   +12.8 ps    0          +1.6 ps    0           0         n/a    2,570       third-pass.rst
+12-21  rjd_bank    ECO, stopped         -19.0 ps    n/a        +5.1 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-21  rjd_bank    ECO                  +23.7 ps    0          +5.1 ps    n/a         0         n/a    2,576       third-pass.rst
+12-21  rjd_bank    post-route (3)       +6.4 ps     0          +5.0 ps    n/a         0         n/a    2,576       third-pass.rst
+12-21  rjd_bank    full sign-off, PASS  +6.4 ps     0          +4.5 ps    n/a         0         18382  2,576       third-pass.rst
+12-21  rjd_top     placement (5)        +0.6 ps     0          n/a        n/a         n/a       n/a    6,010       third-pass.rst
+12-21  rjd_top     clock tree (3)       -47.7 ps    -311.0 ps  +4.7 ps    n/a         n/a       n/a    6,884       third-pass.rst
+12-21  rjd_top     global route (3)     -144.2 ps   -1,356 ps  -0.0 ps    0           n/a       n/a    6,935       third-pass.rst
+12-21  rjd_top     detailed route (3)   -160.7 ps   -817.8 ps  -3.8 ps    0           0         n/a    6,964       third-pass.rst
+12-21  rjd_top     ECO, unfinished      -20.6 ps    n/a        +5.0 ps    n/a         n/a       n/a    n/a         third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

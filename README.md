@@ -12,9 +12,9 @@ transmit-path bus crosses the block through two pipeline stages.
 
 The design is **not signed off**. The first full pass took both levels
 through scan, clock trees, routing, a post-route ECO and GDS at full size, and
-ran the full sign-off at each level. The bank partition is signed off as
-OPEN, with one slew pin left on its pending list. The top's sign-off fails, and
-every failing item is listed in `signoff/pending` with its cause.
+ran the full sign-off at each level. On that pass the bank partition was
+OPEN, with one slew pin left on its pending list, and the top failed, with
+every failing item listed in `signoff/pending` with its cause.
 
 A second pass at the top answers the first pass's misses with changes to the
 power grid, the clock tree, the repair margins, the post-route ECO and the
@@ -27,9 +27,21 @@ are hold (-8.0 ps at FF, -1.8 ps at TT) and five slew pins (up to 350 ps
 against 320). Its DRC run no longer finds M6.W.2, and M4.W.3 over the SRAMs
 stays listed as a tool limit. The RTL is frozen (see the specification, RTL freeze).
 
+A third pass adds an ECO stage on the routed database, which repairs hold,
+slew and the top's bank clock balance on the extraction and routes only the
+changed nets again (runs/third-pass.rst). It ran on a new machine from an
+empty build folder. **The bank partition is signed off: SIGNOFF PASS**, 27
+checks passed and none pending (`signoff run signoff/rjd_bank.toml
+--record`, third pass), with setup +6.4 ps at SS, hold +4.5 ps and no slew
+pin over the limit. The top was placed and routed again (0 router
+violations) on the bank's early views. Its ECO on the bank's final views had
+not finished when the session ended, so the top's sign-off figures below are
+still the second pass's, on databases of the earlier machine, and the top is
+not signed off.
+
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
-![Routed bank partition: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge](doc/images/rjd_bank_routed.png)
+![Routed bank partition after the third pass's ECO, signed off: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge (finish stage's picture)](doc/images/rjd_bank_routed.png)
 
 ## Targets and results
 
@@ -37,15 +49,15 @@ Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bank sign-off | SIGNOFF PASS | OPEN: 26 checks pass, one slew pin (346 ps against 320) pending | `signoff run signoff/rjd_bank.toml --record`, runs/bank-route-signoff.rst |
+| Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending (third pass; OPEN on the first two, one slew pin pending) | `signoff run signoff/rjd_bank.toml --record`, runs/third-pass.rst |
 | Top sign-off | SIGNOFF PASS | FAIL. First pass, full run: 22 checks pass; gatesim, ir, drc, slack, clocks and electrical fail. Second pass, timing, layout, gatesim and LVS run again: gatesim, ir, clocks, lvs and the layout checks pass, slack (hold) and electrical (slew) fail; every failing item in `signoff/pending`; levels OPEN through the bank | `signoff run signoff/rjd_top.toml --record`, runs/first-full-pass.rst; `--only timing,layout,gatesim,lvs,levels`, runs/second-pass.rst |
-| Bank setup at SS, hold at FF, extracted | >= 0 | +8.4 ps, +0.7 ps | bank sign-off |
+| Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
 | Top setup at SS, hold at FF, extracted | >= 0 | second pass: setup met at every corner; hold -8.0 ps at FF (134 endpoints), -1.8 ps at TT (9); shift removal met | top sign-off, runs/second-pass.rst |
 | Flat timing, both levels, SS and FF | met | second pass: functional setup +12.1 ps at SS, boundary setup +57.9 ps and hold +21.0 ps; hold -8.0 ps at FF (as at sign-off) and -7.9 ps at SS on input ports, whose flat budgets count from a bank register | `make flat-timing`, runs/second-pass.rst |
 | Bank clock residual at the bank pins | 20 ps or less | first pass +32.6 to +47.5 ps flat (missed); second pass -4.3 to +7.9 ps at FF, -28.9 to -12.5 ps at SS (missed by 8.9 ps) | runs/first-full-pass.rst, runs/second-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.43% fed at the top's mesh landings; top 1.51% VDD and 1.50% VSS at the stated bump array (second pass; 2.95% and 40.4% on the first) | sign-off ir, runs/second-pass.rst |
-| Power on the workload | reported | bank 11.49 mW (SRAMs 6.47 mW, estimate); top 130.9 mW with the eight banks at 11.49 mW each (second pass; 130.3 mW on the first) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's; top 0 router markers; DRC on the second pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit), M6.W.2 gone (449 on the first pass) | sign-off routing, drc |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass; 0.43% before); top 1.51% VDD and 1.50% VSS at the stated bump array (second pass; 2.95% and 40.4% on the first) | sign-off ir, runs/second-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 130.9 mW with the eight banks at 11.49 mW each (second pass; 130.3 mW on the first) | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass too); top 0 router markers (third pass too); DRC on the second pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit), M6.W.2 gone (449 on the first pass) | sign-off routing, drc |
 | LVS (metal traced to the cells' pins) | clean | bank pass, top pass | sign-off lvs |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
@@ -54,18 +66,22 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 57.9% routed; top 14.7% of the core beside the banks (second pass) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third pass); top 14.7% of the core beside the banks (second pass) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.1%, top 0.5% | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), second pass too | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), second pass too | `make LEVEL=... check-reset` |
-| Detailed route | no violation | bank 0 after 3 h 32 min; top 0 after 1 h 53 min (first pass) and 1 h 44 min (second) | runs/bank-route-signoff.rst, runs/top-route.rst, runs/second-pass.rst |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.5% | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops, third pass too), top 5 chains (7,542 to 7,551 and 50), second pass too | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank (third pass too) and top (21 outputs), second pass too | `make LEVEL=... check-reset` |
+| Detailed route | no violation | bank 0 after 3 h 32 min at 4 threads, 2 h 18 min at 8 (third pass) and 48 min in its ECO; top 0 after 1 h 53 min (first pass), 1 h 44 min (second) and 2 h 24 min beside the bank's (third) | runs/bank-route-signoff.rst, runs/top-route.rst, runs/second-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. It has not been run end to end in one
-go. From the stage times here it takes about six and a half hours at 4 to 8
-threads, most of it in the two detailed routes.
+go. From the stage times of the third pass (runs/third-pass.rst) it takes
+about eight to nine hours at 8 threads: the bank's detailed route 2 h 18 min and its
+ECO 51 min, the top's detailed route 1 h 44 min alone (2 h 24 min beside the
+bank's) and its ECO, which has not yet run to its end at the top. That is
+longer than one working session here, so the levels have been built in
+parts, each part by make.
 
 One item is pending with a `tool:` reason. The top's DRC finds the rule
 M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
