@@ -214,11 +214,13 @@ clock-to-output at each corner.
 Open items
 ----------
 
-The block is not signed off. The bank partition is OPEN with one slew pin.
-On the latest routed top, sign-off of timing, layout and gate-level runs
-lists hold misses of up to 8 ps at FF and five slew pins, each in
-``signoff/pending`` with its cause. They need the top's hold and slew
-repaired by buffers and routed again.
+The block is not signed off. The bank partition is signed off (SIGNOFF
+PASS, ``runs/third-pass.rst``). On the latest signed-off top (the second pass), sign-off of
+timing, layout and gate-level runs lists hold misses of up to 8 ps at FF and
+five slew pins, each in ``signoff/pending`` with its cause. The flow's ECO
+stage now repairs them with buffers on the routed top and routes only those
+nets again; its first run at the top had not finished when this was
+written.
 
 Flat timing puts the bank registers -4.3 to +7.9 ps from the top's at FF,
 within the planned 20 ps, and 12.5 to 28.9 ps before them at SS. Every
