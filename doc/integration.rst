@@ -215,7 +215,8 @@ Open items
 ----------
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
-PASS, ``runs/third-pass.rst``). On the latest signed-off top (the second pass), sign-off of
+PASS, ``runs/third-pass.rst``). On the latest top that sign-off has judged
+(the second pass), sign-off of
 timing, layout and gate-level runs lists hold misses of up to 8 ps at FF and
 five slew pins, each in ``signoff/pending`` with its cause. The flow's ECO
 stage now repairs them with buffers on the routed top and routes only those
