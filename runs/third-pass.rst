@@ -228,8 +228,8 @@ hold buffers (BUFx2) and 33 slew buffers, the clock buffers and resized
 cells. The setup figure is the flow's, with the scan inputs into the banks;
 its paths were not read in this pass.
 
-The stage's detailed route was in its first pass when this record was
-written, and the session ended before it, so the top's post-route, finish,
+The stage's detailed route took about 45 minutes for its first pass, which
+left 1,748 violations, and was in its second pass when the session ended, so the top's post-route, finish,
 stream-out and sign-off on these views are the next run. The top's last
 signed-off figures are still the second pass's, on databases of the earlier
 machine.
