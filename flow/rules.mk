@@ -130,9 +130,17 @@ $(FLOW_BUILD)/stamps/eco: $(FLOW_BUILD)/route.odb flow-force
 	@scripts/stamp.sh $@ $< flow/eco_extract.tcl flow/eco.tcl flow/load.tcl \
 	    $(call flow_hook,eco) $(FLOW_ECO_INPUTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco
+$(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/stamps/eco
 	$(call flow_stage,eco_extract,$(FLOW_OPENROAD_RUN) flow/eco_extract.tcl)
 	$(call flow_stage,eco,$(FLOW_OPENROAD_RUN) flow/eco.tcl)
+
+# The ECO's routing, which can run again without the repairs
+$(FLOW_BUILD)/stamps/eco_route: $(FLOW_BUILD)/eco_placed.odb flow-force
+	@scripts/stamp.sh $@ $< flow/eco_route.tcl flow/load.tcl \
+	    $(call flow_hook,eco_route) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route
+	$(call flow_stage,eco_route,$(FLOW_OPENROAD_RUN) flow/eco_route.tcl)
 
 # Vt swaps on the ECO's extraction
 $(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/eco.odb flow-force

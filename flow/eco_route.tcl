@@ -1,0 +1,48 @@
+# ECO, second part: route the changes on the routed database
+# The first part (flow/eco.tcl) repaired, placed the new and resized cells and
+# took the wires off the nets on their pins. The router keeps every other
+# wire. The level's hook may name pins whose nets lose their wires too
+# (eco_reroute_pins), for nets that the router stopped on in an earlier run.
+
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/eco_placed.odb
+source $kit/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set reports $build/reports
+set block [ord::get_db_block]
+
+set eco_reroute_pins {}
+level_hook eco_route
+set wires 0
+foreach name $eco_reroute_pins {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+        error "eco_route: no pin $name"
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts "eco_route: [llength $eco_reroute_pins] pins named by the level, $wires of their nets lost their wires"
+
+detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/eco_antennas.txt
+
+# Record on the routed database's extraction, with placement estimates on the
+# nets that the ECO changed; the post-route stage extracts the result.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build/route.spef
+}
+set clock_tree_built 1
+read_constraints
+set input [open $reports/eco_changes.txt]
+regexp {cells added, resized or moved: (\d+)} [read $input] -> changed
+close $input
+record_stage eco "cells changed" $changed "DRC violations" $violations
+write_db $build/eco.odb
