@@ -60,9 +60,6 @@ dict for {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# The level's hook may set this to route the changed cells' row neighbours'
-# nets again too (see below).
-set eco_reroute_neighbours 0
 level_hook eco
 
 # The hook may have moved a clock tree, and the port budgets count from it.
@@ -157,65 +154,6 @@ foreach inst $changed {
         }
     }
 }
-# The router chooses a cell's pin access together with the cells that abut
-# it in its row, so a new cell can change an unchanged neighbour's access
-# points. At the top's first ECO route (third pass) the router then ripped up
-# an untouched net in its third pass and stopped on its pin (DRT-1231, a scan
-# flop's SE). Where the level asks for it, the nets on the pins of every
-# unchanged cell that abuts a changed one in its row lose their wires too, so
-# that the router routes them from the new access points in its first pass.
-set neighbours [dict create]
-if {$eco_reroute_neighbours} {
-    set changed_names [dict create]
-    foreach inst $changed {
-        dict set changed_names [$inst getName] 1
-    }
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    set rows [dict create]
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isCore]} {
-            continue
-        }
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    dict for {y cells} $rows {
-        set cells [lsort -integer -index 0 $cells]
-        set count [llength $cells]
-        for {set i 0} {$i < $count} {incr i} {
-            lassign [lindex $cells $i] left right inst
-            if {![dict exists $changed_names [$inst getName]]} {
-                continue
-            }
-            if {$i > 0} {
-                lassign [lindex $cells [expr {$i - 1}]] other_left other_right other
-                if {$left - $other_right <= $site_width && ![dict exists $changed_names [$other getName]]} {
-                    dict set neighbours [$other getName] $other
-                }
-            }
-            if {$i < $count - 1} {
-                lassign [lindex $cells [expr {$i + 1}]] other_left other_right other
-                if {$other_left - $right <= $site_width && ![dict exists $changed_names [$other getName]]} {
-                    dict set neighbours [$other getName] $other
-                }
-            }
-        }
-    }
-    set changed_nets [dict size $nets]
-    dict for {name inst} $neighbours {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    set output [open $reports/eco_neighbours.txt w]
-    puts $output [join [lsort [dict keys $neighbours]] \n]
-    close $output
-    puts "eco: [dict size $neighbours] unchanged cells abut a changed one;\
-        their pins add [expr {[dict size $nets] - $changed_nets}] nets"
-}
 set wires 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -226,8 +164,7 @@ dict for {name net} $nets {
 }
 set output [open $reports/eco_changes.txt w]
 puts $output "cells added, resized or moved: [llength $changed]"
-puts $output "nets on their pins and on their row neighbours' pins: [dict size $nets], of which had wires: $wires"
-puts $output "unchanged row neighbours: [dict size $neighbours]"
+puts $output "nets on their pins: [dict size $nets], of which had wires: $wires"
 foreach inst $changed {
     set name [$inst getName]
     if {[dict exists $before $name]} {

@@ -1,8 +1,9 @@
 # ECO, second part: route the changes on the routed database
 # The first part (flow/eco.tcl) repaired, placed the new and resized cells and
 # took the wires off the nets on their pins. The router keeps every other
-# wire. The level's hook may name pins whose nets lose their wires too
-# (eco_reroute_pins), for nets that the router stopped on in an earlier run.
+# wire, unless the level's hook sets eco_reroute_all: every signal and clock
+# net then loses its wires and is routed again from its global-route guides,
+# which the first part brought up to date for the nets it changed.
 
 set corners {SS FF}
 source flow/load.tcl
@@ -13,21 +14,18 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$
 set reports $build/reports
 set block [ord::get_db_block]
 
-set eco_reroute_pins {}
+set eco_reroute_all 0
 level_hook eco_route
-set wires 0
-foreach name $eco_reroute_pins {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
-        error "eco_route: no pin $name"
+if {$eco_reroute_all} {
+    set wires 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr wires
+        }
     }
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wires
-    }
+    puts "eco_route: every net routed again from its guides ($wires nets lost their wires)"
 }
-puts "eco_route: [llength $eco_reroute_pins] pins named by the level, $wires of their nets lost their wires"
 
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]

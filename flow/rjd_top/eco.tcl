@@ -6,11 +6,6 @@
 # and 3.5 ps at FF. Here a buffer ahead of a bank branch net, or at the root
 # of the axi_clk tree, delays the late side by what the extraction measures.
 
-# The router stopped on an untouched neighbour's pin at the first ECO route
-# here (DRT-1231); the nets of the changed cells' row neighbours are routed
-# again too (flow/eco.tcl).
-set eco_reroute_neighbours 1
-
 source flow/rjd_top/bank_clock.tcl
 
 # The residual that flat timing reads is the bank's registers' mean less the

@@ -1,7 +1,9 @@
-# Top hook of the ECO's routing: pins whose nets lose their wires too
-# At the top's first ECO route (third pass, on the bank's final views) the
-# router stopped in its third pass on this pin of an untouched net
-# (DRT-1231, no access point).
-set eco_reroute_pins {
-    g_rd_port\[2\].u_rd_port.issue_tag\[0\]\[41\]_reg/SE
-}
+# Top hook of the ECO's routing: every net is routed again from its guides
+# On the bank's final views (third pass) the top's ECO route stopped twice in
+# the router's third pass, about 75 minutes in, each time on a pin of an
+# untouched net whose wires it had ripped up (DRT-1231, no access point: a
+# scan flop's SE on a 37-pin net, then a scan flop's SI on a 3-pin net), while
+# its pin access had found access points for every pin. The detailed route
+# from the guides has routed this top with no violation on each pass, so the
+# ECO takes every wire off and routes the whole top again.
+set eco_reroute_all 1
