@@ -53,4 +53,6 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-21  rjd_top     global route (3)     -144.2 ps   -1,356 ps  -0.0 ps    0           n/a       n/a    6,935       third-pass.rst
 12-21  rjd_top     detailed route (3)   -160.7 ps   -817.8 ps  -3.8 ps    0           0         n/a    6,964       third-pass.rst
 12-21  rjd_top     ECO, unfinished      -20.6 ps    n/a        +5.0 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         443       n/a    n/a         third-pass.rst
+12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         548       n/a    n/a         third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

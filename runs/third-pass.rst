@@ -38,8 +38,9 @@ hold at SS, TT and FF to 5 ps and slew to the limit less 10%, lets the level
 make its own changes first (at the top, the bank and axi_clk clock balance on
 the extraction), places the new and resized cells with every other cell
 locked, takes the wires off the nets on their pins and routes those again.
-The router keeps every other wire: with wires already in the database it
-runs its first three passes on the unrouted nets only.
+At the bank the router keeps every other wire. At the top, where the
+router stopped twice on the wired nets it ripped up, the ECO routes every
+net again from its guides (see the top's ECO below).
 
 Thread count
 ------------
@@ -111,9 +112,8 @@ placement step on the same routed database, that gave the lines above. The
 
 The stage took 3,088 s, of which the detailed route took 47 min 43 s at 8
 threads (peak 11.0 GB). Its passes left 1,021, 146, 111, 3, 2, 2 and 0
-violations: the first three, which route only the nets without wires, took
-about 18, 10 and 10 minutes, as the router still visits every tile of the
-partition.
+violations: the first three took about 18, 10 and 10 minutes, as the
+router still visits every tile of the partition.
 
 Bank: post-route, finish and views
 ----------------------------------
@@ -195,8 +195,8 @@ violations (80 buffers, 123 cells resized) before the detailed route, which
 took 2 h 24 min at 8 threads beside the bank's (1 h 44 min alone on the
 second pass) and left 16,492, 2,260, 1,692, 66, 6, 6 and 0 violations.
 
-Top: ECO on the bank's final views (not finished in this session)
-------------------------------------------------------------------
+Top: ECO on the bank's final views
+----------------------------------
 
 The top's ECO stage started at 16:54 on the bank's final views, as made by
 the bank's first post-route run below (the second changed only Vt swaps
@@ -229,7 +229,36 @@ cells. The setup figure is the flow's, with the scan inputs into the banks;
 its paths were not read in this pass.
 
 The stage's detailed route took about 45 minutes for its first pass, which
-left 1,748 violations, and was in its second pass when the session ended, so the top's post-route, finish,
-stream-out and sign-off on these views are the next run. The top's last
-signed-off figures are still the second pass's, on databases of the earlier
-machine.
+left 1,748 violations, and was in its second pass when the session ended.
+
+The next session ran the stage again from the same routed database (the same
+repair lines as above). Its detailed route stopped with an error in the
+router's third pass, about 1 h 20 min in (1,748 and 443 violations after the first
+two passes)::
+
+    [ERROR DRT-1231] Pin g_rd_port\[2\].u_rd_port.issue_tag\[0\]\[41\]_reg/SE does not have access point
+
+None of the 37 cells on that pin's net (a scan-enable branch) was changed by
+the ECO; its wires were in the database, and the router's pin access had
+reported access points for every pin (``#stdCellPinNoAp = 0``). The pass
+that stopped is the first that rips up wired nets around the violations.
+The stage was then split in two, so that its routing can run again without
+the repairs: ``flow/eco.tcl`` writes ``eco_placed.odb`` and
+``flow/eco_route.tcl`` routes it. A second run also took the wires off the
+nets of the 344 unchanged cells that abut a changed cell in their row (764
+nets more; the router picks a cell's access points together with its row
+neighbours'), since one flop on the stopped net abutted a changed cell. It
+stopped in the same pass, 1 h 35 min in (3,806 and 548 violations after the
+first two passes), on a pin of another untouched net, with wires, whose
+three cells neither changed nor abut a changed cell::
+
+    [ERROR DRT-1231] Pin u_wr_alloc.g_bus\[2\].data\[4\]_reg/SI does not have access point
+
+The neighbour step did not prevent the stop, and it was taken out again. At
+the top the ECO now takes every wire off and routes the whole top again
+from the global-route guides (``eco_reroute_all`` in the top's hook), which
+have routed this top with no violation on every pass; the incremental
+global route of the repair step has brought the guides of the changed nets
+up to date. The bank's ECO keeps its incremental route.
+
+RESULT_PLACEHOLDER
