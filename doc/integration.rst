@@ -219,9 +219,10 @@ PASS, ``runs/third-pass.rst``). On the latest top that sign-off has judged
 (the second pass), sign-off of
 timing, layout and gate-level runs lists hold misses of up to 8 ps at FF and
 five slew pins, each in ``signoff/pending`` with its cause. The flow's ECO
-stage now repairs them with buffers on the routed top and routes only those
-nets again; its first run at the top had not finished when this was
-written.
+stage now repairs them with buffers on the routed top. Its incremental
+routing stopped twice at the top on a router error on untouched nets, so at
+the top it routes every net again from the global-route guides; that top has
+not yet been through sign-off.
 
 Flat timing puts the bank registers -4.3 to +7.9 ps from the top's at FF,
 within the planned 20 ps, and 12.5 to 28.9 ps before them at SS. Every
