@@ -28,16 +28,20 @@ against 320). Its DRC run no longer finds M6.W.2, and M4.W.3 over the SRAMs
 stays listed as a tool limit. The RTL is frozen (see the specification, RTL freeze).
 
 A third pass adds an ECO stage on the routed database, which repairs hold,
-slew and the top's bank clock balance on the extraction and routes only the
-changed nets again (runs/third-pass.rst). It ran on a new machine from an
+slew and the top's bank clock balance on the extraction and routes the
+changed nets again (at the top, every net; runs/third-pass.rst). It ran on a new machine from an
 empty build folder. **The bank partition is signed off: SIGNOFF PASS**, 27
 checks passed and none pending (`signoff run signoff/rjd_bank.toml
 --record`, third pass), with setup +6.4 ps at SS, hold +4.5 ps and no slew
 pin over the limit. The top was placed and routed again (0 router
-violations) on the bank's early views. Its ECO on the bank's final views had
-not finished when the session ended, so the top's sign-off figures below are
-still the second pass's, on databases of the earlier machine, and the top is
-not signed off.
+violations) on the bank's early views. On the bank's final views its ECO
+repairs hold to +5.0 ps at FF and every slew pin, on the extraction with
+estimates on the nets it changes. Its incremental route stopped twice on a
+router error (DRT-1231) on pins of nets that it had not changed, so at the
+top the ECO now routes every net again from the global-route guides. That
+route had not finished when the session ended, so the top's sign-off figures
+below are still the second pass's, on databases of the earlier machine, and
+the top is not signed off.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -79,9 +83,10 @@ sign-off and the project's checks. It has not been run end to end in one
 go. From the stage times of the third pass (runs/third-pass.rst) it takes
 about eight to nine hours at 8 threads: the bank's detailed route 2 h 18 min and its
 ECO 51 min, the top's detailed route 1 h 44 min alone (2 h 24 min beside the
-bank's) and its ECO, which has not yet run to its end at the top. That is
-longer than one working session here, so the levels have been built in
-parts, each part by make.
+bank's) and its ECO, which at the top routes every net again (about 40
+minutes for the router's first pass alone) and has not yet run to its end.
+That is longer than one working session here, so the levels have been built
+in parts, each part by make.
 
 One item is pending with a `tool:` reason. The top's DRC finds the rule
 M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
