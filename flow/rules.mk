@@ -6,7 +6,7 @@
 #   make LEVEL=rjd_bank cts             clock tree, setup repair at SS and hold repair at FF in cts.odb
 #   make LEVEL=rjd_bank grt             global route and repair on its parasitics in grt.odb
 #   make LEVEL=rjd_bank route           fill, detailed route and antenna check in route.odb
-#   make LEVEL=rjd_bank eco             hold, slew and clock ECO on the routed database's extraction, routed again, in eco.odb
+#   make LEVEL=rjd_bank eco             hold, slew and clock ECO on the routed database's extraction (eco_placed.odb), routed again (eco.odb)
 #   make LEVEL=rjd_bank postroute       Vt swaps on the ECO's extraction, with no new wires, in postroute.odb
 #   make LEVEL=rjd_bank finish          final.odb, final.def, final.v, final.spef and their timing reports
 #   make LEVEL=rjd_bank gds             final.gds, streamed out by KLayout with the kit's cell layouts
