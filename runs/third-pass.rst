@@ -261,4 +261,15 @@ have routed this top with no violation on every pass; the incremental
 global route of the repair step has brought the guides of the changed nets
 up to date. The bank's ECO keeps its incremental route.
 
-RESULT_PLACEHOLDER
+That run (``make -o build/rjd_top/stamps/bank_views -o
+build/rjd_top/stamps/cts LEVEL=rjd_top gds``, 8 threads, from the repair
+step again with the same lines as above) took 51,016 nets' wires off. The
+router's first pass took 42 min 28 s and left 16,734 violations, the second
+48 min 53 s and 2,293 (peak 28.5 GB); the route stage from the same guides
+left 16,492 and 2,260 after its first two passes and 0 at its end. The third
+pass was running when the session ended, so the top's post-route, finish,
+stream-out and sign-off on the bank's final views are still to run, and the
+top's last signed-off figures are still the second pass's, on databases of
+the earlier machine. The route from the guides takes about as long as the
+route stage (1 h 44 min alone on the second pass) plus the ECO's repair step
+(7 min).
