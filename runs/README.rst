@@ -55,5 +55,5 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-21  rjd_top     ECO, unfinished      -20.6 ps    n/a        +5.0 ps    n/a         n/a       n/a    n/a         third-pass.rst
 12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         443       n/a    n/a         third-pass.rst
 12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         548       n/a    n/a         third-pass.rst
-12-21  rjd_top     ECO route, all nets  -20.6 ps    n/a        +5.0 ps    n/a         2,293     n/a    n/a         third-pass.rst
+12-21  rjd_top     ECO route, all nets  -20.7 ps    -123.7 ps  -0.0 ps    n/a         0         n/a    7,000       third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -265,11 +265,17 @@ That run (``make -o build/rjd_top/stamps/bank_views -o
 build/rjd_top/stamps/cts LEVEL=rjd_top gds``, 8 threads, from the repair
 step again with the same lines as above) took 51,016 nets' wires off. The
 router's first pass took 42 min 28 s and left 16,734 violations, the second
-48 min 53 s and 2,293 (peak 28.5 GB); the route stage from the same guides
-left 16,492 and 2,260 after its first two passes and 0 at its end. The third
-pass was running when the session ended, so the top's post-route, finish,
-stream-out and sign-off on the bank's final views are still to run, and the
-top's last signed-off figures are still the second pass's, on databases of
-the earlier machine. The route from the guides takes about as long as the
-route stage (1 h 44 min alone on the second pass) plus the ECO's repair step
-(7 min).
+48 min 53 s and 2,293 (peak 28.5 GB); the next passes left 1,586, 57, 5, 4
+and 0, against the route stage's 16,492, 2,260, 1,692, 66, 6, 6 and 0 from
+the same guides. The routing stage took 8,383 s and found no antenna
+violation::
+
+    eco        8351 s  setup WNS   -20.7 TNS    -123.7 ps  hold WNS FF   -0.0 ps  cell area  6999.7 um2  utilization 14.8 %  cells changed 453  DRC violations 0
+
+Its timing figures read the routed database's old extraction with placement
+estimates, which no longer match the new wires; the post-route stage
+extracts the result. That stage was started and stopped at once, to end the
+session between runs, so the top's post-route, finish, stream-out and
+sign-off on the bank's final views are still to run from ``eco.odb``, and
+the top's last signed-off figures are still the second pass's, on databases
+of the earlier machine.

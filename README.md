@@ -38,10 +38,11 @@ violations) on the bank's early views. On the bank's final views its ECO
 repairs hold to +5.0 ps at FF and every slew pin, on the extraction with
 estimates on the nets it changes. Its incremental route stopped twice on a
 router error (DRT-1231) on pins of nets that it had not changed, so at the
-top the ECO now routes every net again from the global-route guides. That
-route had not finished when the session ended, so the top's sign-off figures
-below are still the second pass's, on databases of the earlier machine, and
-the top is not signed off.
+top the ECO now routes every net again from the global-route guides, which
+ended with no router violation in 2 h 20 min at 8 threads. Its post-route,
+finish, stream-out and sign-off have not yet run, so the top's sign-off
+figures below are still the second pass's, on databases of the earlier
+machine, and the top is not signed off.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -83,8 +84,8 @@ sign-off and the project's checks. It has not been run end to end in one
 go. From the stage times of the third pass (runs/third-pass.rst) it takes
 about eight to nine hours at 8 threads: the bank's detailed route 2 h 18 min and its
 ECO 51 min, the top's detailed route 1 h 44 min alone (2 h 24 min beside the
-bank's) and its ECO, which at the top routes every net again (about 40
-minutes for the router's first pass alone) and has not yet run to its end.
+bank's) and its ECO, which at the top routes every net again (2 h 20 min
+at 8 threads).
 That is longer than one working session here, so the levels have been built
 in parts, each part by make.
 
