@@ -91,6 +91,9 @@ foreach name [lsort -unique $endpoints] {
     puts "postroute: [get_full_name $leaf] to $twin for $name, hold [format %.1f $before] to [format %.1f $after] ps"
 }
 
+# The level's own swaps, where it has a hook
+level_hook postroute
+
 # Setup
 # On each path that misses setup at SS, the cells from the endpoint back
 # become SLVT one at a time. A swap stays only where the endpoint gains and
