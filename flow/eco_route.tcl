@@ -4,10 +4,24 @@
 # wire, unless the level's hook sets eco_reroute_all: every signal and clock
 # net then loses its wires and is routed again from its global-route guides,
 # which the first part brought up to date for the nets it changed.
+# The level's hook may instead give the database as a DEF, to be read with the
+# level's LEFs as they are now (the top does, for the bank's final abstract).
+# A DEF has no guides, so every net is then routed again from a new global
+# route.
 
 set corners {SS FF}
 source flow/load.tcl
-read_db $build/eco_placed.odb
+set eco_route_def ""
+level_hook eco_route_input
+if {$eco_route_def ne ""} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    read_def $eco_route_def
+} else {
+    read_db $build/eco_placed.odb
+}
 source $kit/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
@@ -16,6 +30,9 @@ set block [ord::get_db_block]
 
 set eco_reroute_all 0
 level_hook eco_route
+if {$eco_route_def ne ""} {
+    set eco_reroute_all 1
+}
 if {$eco_reroute_all} {
     set wires 0
     foreach net [$block getNets] {
@@ -25,6 +42,17 @@ if {$eco_reroute_all} {
         }
     }
     puts "eco_route: every net routed again from its guides ($wires nets lost their wires)"
+}
+if {$eco_route_def ne ""} {
+    # The global router takes its clock nets from the constraints, and the
+    # layer adjustments, which a database keeps and a DEF doesn't, from the
+    # level's settings, as the global-route stage does.
+    set clock_tree_built 1
+    read_constraints
+    dict for {layer adjustment} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -verbose
 }
 
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1

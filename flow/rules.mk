@@ -137,7 +137,8 @@ $(FLOW_BUILD)/eco_placed.odb: $(FLOW_BUILD)/stamps/eco
 # The ECO's routing, which can run again without the repairs
 $(FLOW_BUILD)/stamps/eco_route: $(FLOW_BUILD)/eco_placed.odb flow-force
 	@scripts/stamp.sh $@ $< flow/eco_route.tcl flow/load.tcl \
-	    $(call flow_hook,eco_route) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+	    $(call flow_hook,eco_route_input) $(call flow_hook,eco_route) $(FLOW_ECO_ROUTE_INPUTS) \
+	    $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route
 	$(call flow_stage,eco_route,$(FLOW_OPENROAD_RUN) flow/eco_route.tcl)

@@ -46,3 +46,7 @@ $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top
 
 # The ECO's clock balance reads the same clock reports.
 FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS)
+
+# The ECO's routing reads its database again from DEF with the bank's abstract
+# as it is now.
+FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_def.tcl $(wildcard build/rjd_bank/views/rjd_bank.lef)
