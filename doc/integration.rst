@@ -215,17 +215,25 @@ Open items
 ----------
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
-PASS, ``runs/third-pass.rst``). On the latest top that sign-off has judged
-(the second pass), sign-off of
-timing, layout and gate-level runs lists hold misses of up to 8 ps at FF and
-five slew pins, each in ``signoff/pending`` with its cause. The flow's ECO
-stage now repairs them with buffers on the routed top. Its incremental
-routing stopped twice at the top on a router error on untouched nets, so at
-the top it routes every net again from the global-route guides; that top has
-not yet been through sign-off.
+PASS, ``runs/third-pass.rst``). The top's last full sign-off run (third
+pass, on the bank's final views) passes timing at every corner and in both
+modes, slew, clocks, IR drop, power, routing and the gate-level runs, and
+fails on:
 
-Flat timing puts the bank registers -4.3 to +7.9 ps from the top's at FF,
-within the planned 20 ps, and 12.5 to 28.9 ps before them at SS. Every
-register path across the bank boundary meets setup and hold (at least 21 ps
-of hold margin). The chip should treat the bank port budgets as confirmed
-only once the SS residual is back within plan too.
+- LVS shorts and a bank abstract in the database unlike the bank's view:
+  the top was placed and routed on the bank's early abstract, whose
+  obstructions stop up to 0.9 um short of the final one's. The ECO's
+  routing stage now reads the database from DEF with the final abstract and
+  routes the whole top again; a top built from the bank's final views
+  never meets this.
+- The rtl check, which cannot match registers that the top's synthesis
+  merged into wide memory words; pending, with the planned synthesis fix.
+- DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
+  (``check-targets``' ``sram-landings`` stands in).
+
+Flat timing on that top meets setup and hold across both levels, with at
+least 31.9 ps of hold margin on every path across the bank boundary. The
+bank registers sit -16.3 to -2.1 ps from the top's at SS and +4.3 to +13.1
+ps at FF in the functional mode, within the planned 20 ps, so the bank port
+budgets hold for that mode. In the shift mode the SS residual, measured over
+the ungated flops alone, is -31.7 ps.

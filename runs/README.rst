@@ -56,4 +56,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         443       n/a    n/a         third-pass.rst
 12-21  rjd_top     ECO route, stopped   -20.6 ps    n/a        +5.0 ps    n/a         548       n/a    n/a         third-pass.rst
 12-21  rjd_top     ECO route, all nets  -20.7 ps    -123.7 ps  -0.0 ps    n/a         0         n/a    7,000       third-pass.rst
+12-22  rjd_top     post-route (4)       +0.6 ps     0          +1.7 ps    n/a         0         n/a    7,000       third-pass.rst
+12-22  rjd_top     sign-off, timing     +0.3 ps     0          +1.9 ps    n/a         n/a       n/a    7,000       third-pass.rst
+12-22  both        flat timing (3)      +10.3 ps    0          +3.2 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     post-route (5)       +0.3 ps     0          +1.8 ps    n/a         0         n/a    7,000       third-pass.rst
+12-22  both        flat timing (4)      +7.1 ps     0          +1.8 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     full sign-off, FAIL  +0.4 ps     0          +1.4 ps    n/a         1138      49807  7,000       third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

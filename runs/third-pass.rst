@@ -279,3 +279,160 @@ session between runs, so the top's post-route, finish, stream-out and
 sign-off on the bank's final views are still to run from ``eco.odb``, and
 the top's last signed-off figures are still the second pass's, on databases
 of the earlier machine.
+
+Top post-route, finish and sign-off on the bank's final views
+-------------------------------------------------------------
+
+The next session found the machine and ``build/`` as they were, with
+``eco.odb`` saved, and ran ``make -o build/rjd_top/stamps/bank_views -o
+build/rjd_top/stamps/cts LEVEL=rjd_top THREADS=8 gds``, which started at
+the post-route stage. On the extraction of the rerouted top, the post-route
+stage found no hold miss at FF, three slew pins up to 326.0 ps (limit 320),
+whose drivers became SLVT, and setup misses up to -18.8 ps at SS on the
+read ports' request registers and the read allocator, met by 28 SLVT swaps
+in two rounds. The finish stage's own figures::
+
+    postroute   132 s  setup WNS     0.6 TNS       0.0 ps  hold WNS FF    1.7 ps  cell area  6999.7 um2  utilization 14.8 %  cells swapped 31
+    finish      125 s  setup WNS     0.6 TNS       0.0 ps  hold WNS FF    1.7 ps  cell area  6999.7 um2  utilization 14.8 %  parasitics extracted
+
+Three runs beside each other then read the result: ``signoff run
+signoff/rjd_top.toml -j 6 --only timing --out build/signoff-try``, ``make
+flat-timing FLAT_CORNERS="SS FF"`` and ``make LEVEL=rjd_top THREADS=4
+checks``. Sign-off's slack and electrical checks passed at every corner and
+in both modes, so the eight hold and slew rows of ``signoff/pending`` failed
+as rows under which nothing fails, and were removed. Two misses were new::
+
+    FAIL  clocks       15 of 16 items passed, 1347 s
+            fail port_skew/func/SS/clk: 0.047971 ns (at most 0.04445), u_wr_alloc.wr_valid[14]_reg/CLK at 0.4912, mean 0.4432; 5 of 2549 port registers over
+
+    FAIL SS_func residual       largest -20.5 ps (g_bank[6].u_bank clk), limit 20.0 ps
+
+Five registers on port paths hang under one branch of the register tree
+whose net carries 49.6 fF (``clkbuf_3_6_0_clk_regs``, five loads), 48 ps
+after the mean. Banks 2 and 6 share the east column 1 branch, whose driver
+is a low-Vt BUFx12f with no slower twin in the flow's libraries. Both are
+mended by a post-route hook of the top (``flow/rjd_top/postroute.tcl``),
+which changes only clock buffers' Vt, so no wire changes:
+
+- port skew: the clock path of the port register furthest from the mean,
+  from its leaf up; a swap stays where it brings the worst distance down by
+  0.5 ps or more with neither worst slack made worse below zero. On the
+  extraction the worst went from +49.0 ps (sign-off read 48.0) to -36.9 ps
+  with three swaps (the leaf, ``clkbuf_5_25__f_clk_regs`` and
+  ``clkbuf_4_12_0_clk_regs`` to SLVT);
+- bank residual: each branch's driver, and the buffers that clock only the
+  top's registers, from the clock port down; two BUFx2 of the delay chain
+  ahead of the register tree became SLVT, which clocks every top register a
+  little sooner: the worst residual went from SS -18.9, FF +12.1 ps to SS
+  -14.9, FF +13.3 ps on the stage's measure.
+
+The first run with the hook ended its own setup rounds at +0.3 ps, but the
+finish stage read -7.4 ps on input paths (``dmr3_req_valid`` to
+``u_rd_alloc.last_winner[0]_reg``). The port budgets count from the register
+nearest the mean clock arrival, which the SDC finds when it is read; the
+post-route stage had read it before the swaps. The hook now reads the SDC
+again, and the parasitics after it, before the setup rounds, and the second
+run agreed with the finish stage::
+
+    postroute   244 s  setup WNS     0.3 TNS       0.0 ps  hold WNS FF    1.8 ps  cell area  6999.7 um2  utilization 14.8 %  cells swapped 38
+    finish      172 s  setup WNS     0.3 TNS       0.0 ps  hold WNS FF    1.8 ps  cell area  6999.7 um2  utilization 14.8 %  parasitics extracted
+
+Flat timing on that database (``make flat-timing FLAT_CORNERS="SS FF"``,
+``build/flat/summary.txt``)::
+
+    corner mode   setup WNS   setup TNS  hold WNS    hold TNS bnd setup  bnd hold   bank0   bank1   bank2   bank3   bank4   bank5   bank6   bank7 axi_clk
+    SS     func         7.1         0.0       9.2         0.0      82.0      39.2   -12.1    -2.1   -16.0    -8.7   -12.3    -3.2   -16.3    -9.0     4.6
+    SS     shift     4354.4         0.0      16.5         0.0    8912.1      39.2   -27.8   -17.7   -31.4   -24.2   -28.0   -18.8   -31.7   -24.6     4.0
+    FF     func       166.0         0.0       1.8         0.0     368.3      31.9     4.6    13.1     4.6     8.8     4.4    12.2     4.3     8.5    11.0
+    FF     shift     4625.2         0.0       4.6         0.0    9386.3      31.9    -3.0     5.7    -3.0     1.3    -3.2     4.7    -3.2     0.9     8.2
+    31 passed, 1 failed
+
+Setup and hold are met flat at both corners and in both modes, and the
+functional bank residual is within 20 ps at SS (-16.3 ps) and FF (+13.1 ps).
+The one miss is the shift-mode residual at SS (-31.7 ps), which is measured
+over the ungated flops alone (see the second pass). The worst functional
+paths: setup at SS on the reset inputs' bound, then
+``u_axil_regs.read_counter[20]_reg`` to ``s_axi_rdata[20]`` at FF hold
+(4.6 ps); the flat hold minimum (1.8 ps at FF) is the write port's spare
+register path that sign-off reports too.
+
+``make LEVEL=rjd_top THREADS=4 checks`` on the same database: the five
+chains shift a pattern out after exactly 7,542, 7,550, 7,542, 7,551 and 50
+cycles (chain 3 inverting); every control output is known from cycle 1 or 2
+of the four-state reset run; SLVT 201 of 49,807 cells (0.4%); four plain
+channels of 9.936 um; every pin on its edge; die 479.52 x 239.76 um (2.00:1).
+
+Full sign-off of that database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rjd_top.toml -j 10 --record`` (about 67 minutes, the
+DRC deck 38 of them)::
+
+    SIGNOFF FAIL rjd_top (not signed off): 24 passed; failed: rtl, crossings, macros, lvs; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        33 of 33 items passed
+            setup/func/SS +0.356 ps, dmr3_req_valid to u_rd_alloc.last_winner[4]_reg/D
+            hold/func/FF +1.449 ps, eqw0_data[53] to g_wr_port[0].u_wr_port.spare[53]_reg/D
+    PASS  electrical   13 of 13 items passed (worst slew 318.1 ps at SS, limit 320)
+    PASS  clocks       16 of 16 items passed (port skew 31.8 ps at SS, limit 44.45)
+    PASS  ir           drop/VDD 1.5104 %, drop/VSS 1.497 % (at most 2)
+    PASS  power        131.1 mW on the run test=workload, mode func, corner TT
+    PASS  gatesim      24 of 24 items passed
+    PASS  routing      6 of 6 items passed
+    FAIL  macros       fail lef/rjd_bank: 9 differences from the LEF that the layout was made with: the obstructions on LVTN, LVTP, M1, M2, M3 and 4 more
+    FAIL  lvs          fail shorts: 3 shorts: net16209 to net16356 to the inside of g_bank[0].u_bank, net16373 to net16839 to net19001 to net19039, net16421 to net16502 to net16538 to the inside of g_bank[2].u_bank
+    FAIL  crossings    fail other/rst_n: rst_n, axi_rst_n: matches no crossing that an earlier entry has not taken
+            note: mode shift only shifts scan chains, and was not searched
+    FAIL  rtl          fail outputs: 1 of 921 outputs differ from the RTL: job_desc[8]
+                       fail registers: 1373 of 8398 registers' next states differ from the RTL
+    OPEN  drc          fail rule/M4.W.3: 1138 (pending, tool:)
+
+The top's timing, clocks, electrical rules, IR drop, power and gate-level
+runs pass on the bank's final views. Each failure has its own cause:
+
+- ``macros`` and ``lvs``. The top was placed and routed on the bank's early
+  abstract, written from the bank's global-routed database, and a database
+  keeps the abstract it was made with. Its obstructions on M1 to M5 end at
+  x = 87.048 um and y = 1.063 um in the bank; the final abstract's reach
+  87.941 and 0.256 um. The top's router drew wires in those two strips:
+  ``drt::check_drc`` over each bank's outline, on the database read again
+  from DEF with the final abstract, found 178 shorts of 81 nets against
+  the new obstructions, in banks 0, 1, 2, 4, 5 and 6, on M2 to M5 along the
+  banks' right edges next to the band, where top nets cut through the
+  strip. In the GDS three groups of them touch the banks' own shapes
+  (LVS). The ECO's routing stage now
+  reads its database from DEF with the level's LEFs, which name the bank's
+  abstract as it is now (``flow/rjd_top/eco_route_input.tcl``), and routes
+  every net from a new global route, with the level's layer adjustments and
+  the clock nets from the constraints (a DEF keeps neither). A build that
+  starts from the bank's final views never meets this.
+- ``crossings``. This version of sign-off searches no crossings in a mode
+  that only shifts scan chains, so the entry for the shift mode's reset
+  bypass matched nothing. The entry is dropped, with a comment in the
+  configuration.
+- ``rtl``. The top's synthesis merges unpacked arrays into wide memory words and
+  leaves some registers unnamed: the scoreboard's ``limit[3]`` of 3 bits is
+  one 9-bit register ``limit[0]``, ``commit_count[32]`` of 4 bits one
+  register of 128, and 126 netlist registers (among them the three flops
+  that synthesis left unnamed, such as ``_57680_``, and ``u_parser.state``)
+  and 254 RTL registers have no partner by name. The
+  check reads 14 registers as different (the scoreboard's ``committed[1]``,
+  ``remaining[1]``, ``commit_count`` and ``limit[0]``) and one output bit,
+  ``job_desc[8]``. A trace of the netlist's fan-in shows the ``limit`` bits
+  fed from the right configuration registers (bits 0 to 2 from
+  ``equalizer_slots``, 3 to 5 from ``demap_slots``, 6 to 8 from
+  ``ldpc_slots``), and the 24 gate-level runs of the final netlist pass.
+  The registers read as different are the elements held in the low bits of
+  the widened words (``limit[0]``, ``commit_count[0]`` and ``[1]``, whose
+  bits 0 to 7 the netlist names ``commit_count[0][0]`` to ``[7]``) and the
+  two registers fed by ``commit_count[1]``; whether any difference is
+  functional is not settled. The fix is a
+  synthesis that keeps each array element's registers, and a top rebuilt
+  from it. A trial synthesis of the top (``flow/synth.tcl`` with ``proc``
+  and ``memory_map`` run after ``hierarchy``, in a scratch folder) names
+  every flop after its RTL element (``limit[1][0]`` and so on), leaves no
+  flop unnamed (three before), and gives 36,147 cells against 36,086 and
+  5,049.2 um2 against 5,036.1; it has not been taken through the flow or
+  sign-off. Both rows are in ``signoff/pending``.
+- ``drc``: M4.W.3 over the SRAMs, the pending ``tool:`` row, tried again
+  and still 1,138 markers; nothing else beyond the stock blocks' rules on
+  the 231 windows that the deck ran.

@@ -38,11 +38,29 @@ violations) on the bank's early views. On the bank's final views its ECO
 repairs hold to +5.0 ps at FF and every slew pin, on the extraction with
 estimates on the nets it changes. Its incremental route stopped twice on a
 router error (DRT-1231) on pins of nets that it had not changed, so at the
-top the ECO now routes every net again from the global-route guides, which
-ended with no router violation in 2 h 20 min at 8 threads. Its post-route,
-finish, stream-out and sign-off have not yet run, so the top's sign-off
-figures below are still the second pass's, on databases of the earlier
-machine, and the top is not signed off.
+top the ECO now routes every net again from the global-route guides (no
+router violation, 2 h 20 min at 8 threads).
+
+On that routed top a post-route hook of the top's own mended port-register
+skew and the bank clock residual by clock-buffer Vt swaps alone. The full
+sign-off run on it (`signoff run signoff/rjd_top.toml -j 10 --record`,
+runs/third-pass.rst) passed setup (+0.4 ps at SS) and hold (+1.4 ps at FF)
+at every corner and in both modes, slew, clocks (port skew 31.8 ps against
+44.45), IR drop (1.51% and 1.50%), power (131.1 mW), routing and the 24
+gate-level runs, and flat timing met setup and hold with the functional bank
+residual within 20 ps (-16.3 ps at SS, +13.1 ps at FF). It failed on four
+items. The top had been placed and routed on the bank's early abstract,
+whose obstructions end up to 0.9 um short of the final one's, and its wires
+in those strips short to the banks' own shapes in three places (lvs) and
+leave the database's abstract unlike the bank's view (macros); the ECO's
+routing stage now reads its database from DEF with the final abstract and
+routes the whole top again from a new global route. The shift-mode crossing
+entry matched nothing in this version of sign-off and is dropped. The rtl
+check finds names that the top's synthesis merged into wide memory words;
+that is pending with what was traced (`signoff/pending`).
+That reroute on the final abstract was running when this was written; the
+top is not signed off, and its figures below are those of the full run
+above, on the database routed on the early abstract.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -55,15 +73,15 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending (third pass; OPEN on the first two, one slew pin pending) | `signoff run signoff/rjd_bank.toml --record`, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | FAIL. First pass, full run: 22 checks pass; gatesim, ir, drc, slack, clocks and electrical fail. Second pass, timing, layout, gatesim and LVS run again: gatesim, ir, clocks, lvs and the layout checks pass, slack (hold) and electrical (slew) fail; every failing item in `signoff/pending`; levels OPEN through the bank | `signoff run signoff/rjd_top.toml --record`, runs/first-full-pass.rst; `--only timing,layout,gatesim,lvs,levels`, runs/second-pass.rst |
+| Top sign-off | SIGNOFF PASS | FAIL. Third pass, full run on the bank's final views: 24 checks pass; rtl (pending: names merged by synthesis), lvs (3 shorts) and macros (the top routed on the bank's early abstract), crossings (an entry for the shift mode, now dropped) fail; drc OPEN on the pending tool: row M4.W.3. First pass: 22 pass; second pass: timing, layout, gatesim and LVS only | `signoff run signoff/rjd_top.toml -j 10 --record`, third pass, runs/third-pass.rst; runs/first-full-pass.rst, runs/second-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | second pass: setup met at every corner; hold -8.0 ps at FF (134 endpoints), -1.8 ps at TT (9); shift removal met | top sign-off, runs/second-pass.rst |
-| Flat timing, both levels, SS and FF | met | second pass: functional setup +12.1 ps at SS, boundary setup +57.9 ps and hold +21.0 ps; hold -8.0 ps at FF (as at sign-off) and -7.9 ps at SS on input ports, whose flat budgets count from a bank register | `make flat-timing`, runs/second-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | first pass +32.6 to +47.5 ps flat (missed); second pass -4.3 to +7.9 ps at FF, -28.9 to -12.5 ps at SS (missed by 8.9 ps) | runs/first-full-pass.rst, runs/second-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass; 0.43% before); top 1.51% VDD and 1.50% VSS at the stated bump array (second pass; 2.95% and 40.4% on the first) | sign-off ir, runs/second-pass.rst |
-| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 130.9 mW with the eight banks at 11.49 mW each (second pass; 130.3 mW on the first) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass too); top 0 router markers (third pass too); DRC on the second pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit), M6.W.2 gone (449 on the first pass) | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass, top pass | sign-off lvs |
+| Top setup at SS, hold at FF, extracted | >= 0 | third pass: setup +0.4 ps at SS, hold +1.4 ps at FF, met at every corner and in both modes; no slew pin over the limit (second pass: hold -8.0 ps at FF, five slew pins) | `signoff run signoff/rjd_top.toml -j 10 --record`, third pass, runs/third-pass.rst |
+| Flat timing, both levels, SS and FF | met | third pass: setup +7.1 ps at SS, hold +1.8 ps at FF, boundary setup +82.0 ps and hold +31.9 ps; met in both modes (second pass: hold -8.0 ps at FF) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/third-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | third pass, functional mode: -16.3 to -2.1 ps at SS, +4.3 to +13.1 ps at FF (met); shift mode at SS -31.7 ps (missed; measured over the ungated flops alone). Second pass -28.9 ps at SS, first +47.5 ps | `make flat-timing`, runs/third-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (third pass, and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (third pass; 130.9 mW on the second) | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again) | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top third pass: 3 shorts where top wires cross the strips that the bank's early abstract left open (second pass: pass) | sign-off lvs, runs/third-pass.rst |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
@@ -71,12 +89,12 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third pass); top 14.7% of the core beside the banks (second pass) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third pass); top 14.8% of the core beside the banks (third pass) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.5% | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops, third pass too), top 5 chains (7,542 to 7,551 and 50), second pass too | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank (third pass too) and top (21 outputs), second pass too | `make LEVEL=... check-reset` |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.4% (third pass) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops, third pass too), top 5 chains (7,542 to 7,551 and 50), third pass too | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank (third pass too) and top (21 outputs), third pass too | `make LEVEL=... check-reset` |
 | Detailed route | no violation | bank 0 after 3 h 32 min at 4 threads, 2 h 18 min at 8 (third pass) and 48 min in its ECO; top 0 after 1 h 53 min (first pass), 1 h 44 min (second) and 2 h 24 min beside the bank's (third) | runs/bank-route-signoff.rst, runs/top-route.rst, runs/second-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
@@ -89,7 +107,7 @@ at 8 threads).
 That is longer than one working session here, so the levels have been built
 in parts, each part by make.
 
-One item is pending with a `tool:` reason. The top's DRC finds the rule
+Three items are pending. Two are the rtl check's outputs and registers at the top, whose cause and planned fix (a synthesis that keeps each array element's registers) are in `signoff/pending` and runs/third-pass.rst. One has a `tool:` reason. The top's DRC finds the rule
 M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
 bank's M4 via landings on the SRAMs' supply rails. The SRAM has no layout, and
 sign-off draws a kit macro's pins only at the level that places it, so the
