@@ -216,24 +216,22 @@ Open items
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``). The top's last full sign-off run (third
-pass, on the bank's final views) passes timing at every corner and in both
-modes, slew, clocks, IR drop, power, routing and the gate-level runs, and
-fails on:
+pass, rerouted on the bank's final abstract) passes LVS, the macro views,
+IR drop, power, clocks, slew, routing, crossings and the gate-level runs,
+and leaves:
 
-- LVS shorts and a bank abstract in the database unlike the bank's view:
-  the top was placed and routed on the bank's early abstract, whose
-  obstructions stop up to 0.9 um short of the final one's. The ECO's
-  routing stage now reads the database from DEF with the final abstract and
-  routes the whole top again; a top built from the bank's final views
-  never meets this.
-- The rtl check, which cannot match registers that the top's synthesis
-  merged into wide memory words; pending, with the planned synthesis fix.
+- setup at SS 0.2 ps short on one input path (``dmr3_req_valid`` to
+  ``u_rd_alloc.last_winner[0]_reg``), which the post-route stage read as
+  met; pending;
+- the rtl check, which cannot match registers that the top's synthesis
+  merged into wide memory words; pending, with the planned synthesis fix;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 
 Flat timing on that top meets setup and hold across both levels, with at
-least 31.9 ps of hold margin on every path across the bank boundary. The
-bank registers sit -16.3 to -2.1 ps from the top's at SS and +4.3 to +13.1
-ps at FF in the functional mode, within the planned 20 ps, so the bank port
-budgets hold for that mode. In the shift mode the SS residual, measured over
-the ungated flops alone, is -31.7 ps.
+least 20.2 ps of hold margin on every path across the bank boundary. The
+bank clock residual misses its 20 ps: the reroute's new global route put
+the east column banks up to 31.3 ps before the top's registers at SS, and
+banks 1 and 5 up to 22.6 ps after them at FF. The bank port budgets should
+not be taken as confirmed until the branches are balanced again on the
+routed top.

@@ -62,4 +62,8 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-22  rjd_top     post-route (5)       +0.3 ps     0          +1.8 ps    n/a         0         n/a    7,000       third-pass.rst
 12-22  both        flat timing (4)      +7.1 ps     0          +1.8 ps    n/a         n/a       n/a    n/a         third-pass.rst
 12-22  rjd_top     full sign-off, FAIL  +0.4 ps     0          +1.4 ps    n/a         1138      49807  7,000       third-pass.rst
+12-22  rjd_top     ECO route, abstract  n/a         n/a        n/a        0           0         n/a    7,000       third-pass.rst
+12-22  rjd_top     post-route (6)       -17.1 ps    -17.1 ps   +0.9 ps    n/a         0         n/a    7,000       third-pass.rst
+12-22  both        flat timing (5)      +9.1 ps     0          +1.1 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     full sign-off, FAIL  -0.2 ps     -0.2 ps    +0.6 ps    n/a         1138      49807  7,000       third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -18,11 +18,11 @@ rjd_top,core_area_um2,114711
 rjd_top,die_area_um2,114970
 rjd_top,excepted_endpoints,46
 rjd_top,exceptions,10
-rjd_top,hold_slack_ns,0.001449
+rjd_top,hold_slack_ns,0.000565
 rjd_top,max_delays_ns,1.778
 rjd_top,period_ns,0.889
-rjd_top,power_mw,131.127
-rjd_top,setup_slack_ns,0.000356
+rjd_top,power_mw,131.119
+rjd_top,setup_slack_ns,-0.000199
 rjd_top,synth_cells,36078
 rjd_top,timed_endpoints,45710
-rjd_top,wire_length_um,1.04723e+06
+rjd_top,wire_length_um,1.04639e+06

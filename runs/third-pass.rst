@@ -436,3 +436,74 @@ runs pass on the bank's final views. Each failure has its own cause:
 - ``drc``: M4.W.3 over the SRAMs, the pending ``tool:`` row, tried again
   and still 1,138 markers; nothing else beyond the stock blocks' rules on
   the 231 windows that the deck ran.
+
+Top rerouted on the bank's final abstract
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -o build/rjd_top/stamps/bank_views -o build/rjd_top/stamps/cts
+LEVEL=rjd_top THREADS=8 gds`` then ran the ECO's routing stage again from
+``eco_placed.odb`` (the repair step's stamp was unchanged): DEF written and
+read again with the final abstract, every wire taken off (51,016 nets), a
+new global route (1,377 clock nets found, layer adjustments 0.3 as at the
+global-route stage, no overflow) and the detailed route. Two first attempts
+were stopped in their global route, one with no constraints read (no clock
+net found) and one without the layer adjustments, which a DEF does not keep
+(0% derating against the route stage's 33%).
+
+The detailed route took 9,495 s at 8 threads (peak 29.5 GB); its passes
+left 16,714, 2,167, 1,627, 66, 12, 12 and 0 violations. Post-route and
+finish::
+
+    postroute   493 s  setup WNS   -17.1 TNS     -17.1 ps  hold WNS FF    0.9 ps  cell area  6999.7 um2  utilization 14.8 %  cells swapped 46
+    finish      142 s  setup WNS   -17.1 TNS     -17.1 ps  hold WNS FF    0.9 ps  cell area  6999.7 um2  utilization 14.8 %  parasitics extracted
+
+The flow's -17.1 ps is its one unconstrained scan path into a bank
+(``g_bank[4].u_bank/scan_in[1]``), which the sign-off modes hold by case
+analysis. The post-route stage made 13 drivers SLVT for slew, six clock
+leaves SLVT for hold, and three clock buffers SLVT for port skew (+51.7 to
+-36.8 ps on its measure). The new global route changed the bank clock
+branches: the stage measured the bank residual at SS -31.0 and FF +22.4 ps,
+the worst of each corner on different banks, and only one of its 22
+candidates helped (SS -29.8, FF +22.8 ps).
+
+Flat timing on it (``make flat-timing FLAT_CORNERS="SS FF"``)::
+
+    corner mode   setup WNS   setup TNS  hold WNS    hold TNS bnd setup  bnd hold   bank0   bank1   bank2   bank3   bank4   bank5   bank6   bank7 axi_clk
+    SS     func         9.1         0.0       1.7         0.0      60.6      22.6    -5.4     4.7   -31.0   -20.3    -5.6     3.6   -31.3   -20.6     3.4
+    SS     shift     4355.5         0.0      12.5         0.0    8907.2      22.6   -26.5   -16.4   -51.8   -41.4   -26.7   -17.4   -52.2   -41.7    -2.6
+    FF     func       165.0         0.0       1.1         0.0     333.4      20.2    14.2    22.6    -8.3    -0.4    14.0    21.7    -8.6    -0.7    11.6
+    FF     shift     4626.0         0.0       3.8         0.0    9389.2      20.2     4.5    13.1   -18.0   -10.2     4.3    12.0   -18.3   -10.5     6.7
+    29 passed, 3 failed
+
+Setup and hold are met flat, with at least 20.2 ps of hold on every path
+across the bank boundary, but the bank residual misses its 20 ps in the
+functional mode again: banks 2, 3, 6 and 7 (the east columns) up to 31.3 ps
+early at SS, and banks 1 and 5 up to 22.6 ps late at FF. The east and west
+branches now differ by about 26 ps at SS, which a Vt swap cannot take up;
+the branches need their delays set again on this route (the ECO's clock
+balance step, run on the rerouted database).
+
+``signoff run signoff/rjd_top.toml -j 12 --record`` on it (54 minutes)::
+
+    SIGNOFF FAIL rjd_top (not signed off): 26 passed; failed: slack; open: rtl, drc; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  slack        fail setup/func/SS: -0.000199 ns (at least 0), dmr3_req_valid to u_rd_alloc.last_winner[0]_reg/D; 1 of 21929 endpoints miss
+                       hold/func/FF +0.565 ps, hold/func/TT +5.66 ps (dmr3_req_addr[3] to g_rd_port[3].u_rd_port.held_addr[3]_reg/D)
+    PASS  macros       7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  clocks       port skew 34.4 ps at SS (at most 44.45)
+    PASS  electrical   worst slew 319.2 ps at SS (at most 320)
+    PASS  ir           drop/VDD 1.5106 %, drop/VSS 1.497 %
+    PASS  power        131.1 mW
+    OPEN  rtl          the two pending rows (the same 1 output and 1,373 registers)
+    OPEN  drc          rule/M4.W.3 1,138, the pending tool: row
+
+The abstract and the LVS shorts are mended. The one new miss is the input
+path's setup at SS, 0.2 ps short: the post-route stage's setup rounds repair
+to zero on their own timing, and the port budget's reference register moves
+with each clock swap, so this stage's figure and sign-off's differ by a few
+tenths of a picosecond. It is in ``signoff/pending``; the rounds need a small
+margin. The checks on this database (``make LEVEL=rjd_top THREADS=2
+checks``) pass: the five chains shift through (7,542, 7,550, 7,542, 7,551
+and 50 flops), every control output is known after reset, SLVT 209 of
+49,807 cells (0.4%), utilization 14.8%.
