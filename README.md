@@ -58,6 +58,7 @@ routes the whole top again from a new global route. The shift-mode crossing
 entry matched nothing in this version of sign-off and is dropped. The rtl
 check finds names that the top's synthesis merged into wide memory words;
 that is pending with what was traced (`signoff/pending`).
+
 The top rerouted on the final abstract (detailed route 2 h 38 min, no
 router violation) was signed off again in full (`signoff run
 signoff/rjd_top.toml -j 12 --record`, runs/third-pass.rst): LVS, the macro
