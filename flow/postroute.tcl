@@ -95,8 +95,8 @@ foreach name [lsort -unique $endpoints] {
 level_hook postroute
 
 # Setup
-# On each path that misses setup at SS, the cells from the endpoint back
-# become SLVT one at a time. A swap stays only where the endpoint gains and
+# On each path with less than the margin below at SS, the cells from the
+# endpoint back become SLVT one at a time. A swap stays only where the endpoint gains and
 # hold at FF gets no worse anywhere.
 proc setup_slack {pin} {
     return [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
@@ -105,10 +105,13 @@ proc setup_slack {pin} {
 # The paths are read out before the first swap, which would void them. A
 # swap can leave the endpoint failing on another path, so the paths are read
 # again after each round, for up to six rounds, until a round swaps nothing.
-report_checks -path_delay max -scenes SS -format end -group_path_count 50 -slack_max 0 > $reports/postroute_setup.txt
+# The rounds repair to a margin: on the third pass's top, sign-off read an
+# input path at -0.2 ps that this stage's own timing had left at +0.4 ps.
+set setup_target 2.0
+report_checks -path_delay max -scenes SS -format end -group_path_count 50 -slack_max $setup_target > $reports/postroute_setup.txt
 for {set round 1} {$round <= 6} {incr round} {
     set failing {}
-    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -slack_max 0] {
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 50 -slack_max $setup_target] {
         set cells {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -131,7 +134,7 @@ for {set round 1} {$round <= 6} {incr round} {
             set twin [faster_twin $cell]
             if {$twin eq ""} continue
             set before [setup_slack $endpoint]
-            if {$before >= 0} break
+            if {$before >= $setup_target} break
             lassign [worst_slacks] setup hold
             set master [get_property $cell ref_name]
             swap $cell $twin

@@ -12,17 +12,17 @@
 # under 36 ps.
 #
 # Bank branches:
-# Flat timing on the third pass's finished top (the ECO's buffers on three
-# bank branches, judged on placement estimates) read banks g_bank[2] and
-# g_bank[6] 20.2 and 20.5 ps early at SS, over the 20 ps limit, and 3.3 ps
-# late at FF. The driver of east column 1's branch, which clocks them, is
-# already a low-Vt BUFx12f with no slower twin in the flow's libraries. So the
-# candidates are each branch's driver and the buffers that clock only the
-# top's registers, which clock them all a little sooner when made SLVT. A
-# change stays where it lowers the worst flat residual over all banks, at SS
-# and FF, by 0.5 ps or more and leaves neither worst slack worse below zero,
-# until the worst is 16 ps or less (flat timing read 1.4 ps more than this
-# measure on the third pass).
+# Flat timing on the third pass's top, rerouted on the bank's final abstract,
+# read banks g_bank[2] and [6] 31 ps early at SS and g_bank[1] and [5] 23 ps
+# late at FF, against the 20 ps limit: the new global route moved the branch
+# wires after the ECO's clock balance had been set on the old ones. The east
+# branches' buffers are low-Vt BUFx12f, with no slower twin in the flow's
+# libraries, so the SS miss is taken by clocking the top's registers sooner
+# and the FF miss by clocking the west banks sooner. The candidates are every
+# buffer of the bank branches and the buffers that clock only the top's
+# registers. A change stays where it lowers the flat residual (see below) and
+# leaves neither worst slack worse below zero, until the worst is 16 ps or
+# less (flat timing read 1.4 ps more than this measure on the third pass).
 
 source flow/rjd_top/bank_clock.tcl
 
@@ -190,48 +190,73 @@ write_bank_clock_report $reports/postroute_bank_clock_before.txt
 set clk_flops [flop_clock_pins clk]
 set bank_pins [bank_clock_pins]
 
-# Candidates: the driver of each bank branch net, and the buffers that clock
-# the top's registers and no bank (the delay chain ahead of the register
-# tree's root, the root and the first levels), from the clock port down.
+# Candidates: every buffer of the bank branches (the tree from its root to
+# the banks' clk pins), and the buffers that clock the top's registers and no
+# bank (the delay chain ahead of the register tree's root, the root and the
+# first levels), from the clock port down.
 set bank_side {}
 foreach pin $bank_pins {
     foreach cell [clock_drivers $pin] {
-        lappend bank_side [get_full_name $cell]
+        set name [get_full_name $cell]
+        if {$name ni $bank_side} {
+            lappend bank_side $name
+        }
     }
 }
-set candidates {}
-foreach pin $bank_pins {
-    set driver [get_full_name [lindex [clock_drivers $pin] 0]]
-    if {$driver ni $candidates} {
-        lappend candidates $driver
-    }
-}
+set candidates $bank_side
+set top_side 0
 foreach cell [lreverse [clock_drivers [lindex $clk_flops 0]]] {
     set name [get_full_name $cell]
-    if {$name ni $bank_side && [llength $candidates] < [llength $bank_pins] + 16} {
+    if {$name ni $bank_side && $top_side < 16} {
         lappend candidates $name
+        incr top_side
     }
+}
+
+# The residual misses at each corner on different banks (on the third pass's
+# rerouted top, banks g_bank[2] and [6] 31 ps early at SS, g_bank[1] and [5]
+# 22 ps late at FF), and a swap moves both corners the same way, so that no
+# single swap lowers the worst over both corners. A swap therefore stays
+# where it lowers the worst over both corners by 0.5 ps or more, or lowers
+# the sum of the two corners' worst by 0.5 ps or more without raising the
+# worst over both; the candidates are tried again until a pass keeps none.
+proc residual_gain {before after} {
+    set worst_before [worst_abs $before]
+    set worst_after [worst_abs $after]
+    set sum_before 0.0
+    set sum_after 0.0
+    foreach a $before b $after {
+        set sum_before [expr {$sum_before + abs($a)}]
+        set sum_after [expr {$sum_after + abs($b)}]
+    }
+    return [expr {$worst_after <= $worst_before - 0.5
+        || ($worst_after <= $worst_before + 0.05 && $sum_after <= $sum_before - 0.5)}]
 }
 
 set residual [branch_residuals $bank_pins $clk_flops]
 puts "postroute: bank residual [residual_text $residual] ps, [llength $candidates] candidates"
-foreach name $candidates {
-    if {[worst_abs $residual] <= 16.0} break
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set twin [other_vt $master]
-    if {$twin eq ""} continue
-    lassign [worst_slacks] setup hold
-    try_swap $cell $twin
-    set after [branch_residuals $bank_pins $clk_flops]
-    lassign [worst_slacks] new_setup new_hold
-    if {[worst_abs $after] > [worst_abs $residual] - 0.5 || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
-        undo_swap $cell $master
-        puts "postroute: bank residual, $name kept as $master ($twin: [residual_text $after] ps)"
-        continue
+for {set pass 1} {$pass <= 4 && [worst_abs $residual] > 16.0} {incr pass} {
+    set kept 0
+    foreach name $candidates {
+        if {[worst_abs $residual] <= 16.0} break
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        set twin [other_vt $master]
+        if {$twin eq ""} continue
+        lassign [worst_slacks] setup hold
+        try_swap $cell $twin
+        set after [branch_residuals $bank_pins $clk_flops]
+        lassign [worst_slacks] new_setup new_hold
+        if {![residual_gain $residual $after] || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+            undo_swap $cell $master
+            puts "postroute: bank residual, pass $pass, $name kept as $master ($twin: [residual_text $after] ps, setup [format %.1f $new_setup], hold [format %.1f $new_hold] ps)"
+            continue
+        }
+        puts "postroute: bank residual, pass $pass, $name to $twin, [residual_text $residual] to [residual_text $after] ps"
+        set residual $after
+        incr kept
     }
-    puts "postroute: bank residual, $name to $twin, [residual_text $residual] to [residual_text $after] ps"
-    set residual $after
+    if {!$kept} break
 }
 write_bank_clock_report $reports/postroute_bank_clock_after.txt
 
