@@ -155,7 +155,7 @@ $(FLOW_BUILD)/postroute.odb: $(FLOW_BUILD)/stamps/postroute
 # Final database, DEF, netlist and SPEF
 $(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/postroute.odb flow-force
 	@scripts/stamp.sh $@ $< flow/finish.tcl flow/clock_report.tcl flow/load.tcl \
-	    $(call flow_hook,finish) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+	    $(call flow_hook,finish) $(FLOW_FINISH_INPUTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/stamps/finish
 	$(call flow_stage,finish,$(FLOW_OPENROAD_RUN) flow/finish.tcl)

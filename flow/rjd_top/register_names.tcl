@@ -1,0 +1,87 @@
+# Register names of the top's unpacked arrays, after the RTL's elements
+#
+# The top's synthesis reads three of the scoreboard's unpacked arrays as
+# memories and maps each to flip-flops named after wide words: limit[3] of
+# 3 bits became limit[0][0..8], commit_count[32] of 4 bits became
+# commit_count[0][0..63] and [1][0..63], request_engine[32] of 2 bits became
+# request_engine[0][0..31] and [1][0..31]. Sign-off's rtl check pairs the
+# netlist's registers with the RTL's by name, and with these names it paired
+# none of them; every register that they feed was left unproved (third pass:
+# 1,373 of 8,398 next states, and the output job_desc[8]).
+#
+# Each word holds whole elements in order, from bit 0 up: bit k of word w is
+# bit k mod W of element w * (bits a word / W) + k div W, for elements of W
+# bits. This stage renames each such flip-flop after that element and bit,
+# and changes nothing else. The rtl check's proof of every next state and
+# output is what shows the order right: with any other order the renamed
+# registers' next states differ from the RTL's.
+#
+# Used by the top's finish hook, on the routed database before the final
+# database, netlist and parasitics are written.
+
+# array {bits an element, elements}, from the declarations in rjd_scoreboard
+set register_arrays {
+    u_scoreboard.limit          {3 3}
+    u_scoreboard.commit_count   {4 32}
+    u_scoreboard.request_engine {2 32}
+}
+
+proc rename_array_registers {arrays} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict for {array spec} $arrays {
+            set prefix "$array\\\["
+            if {[string first $prefix $name] != 0} continue
+            if {![regexp {^(\d+)\\\]\\\[(\d+)\\\]_reg$} [string range $name [string length $prefix] end] -> word bit]} {
+                error "register_names: $name of $array is no word bit"
+            }
+            dict lappend found $array [list $inst $word $bit]
+        }
+    }
+    set renames {}
+    dict for {array spec} $arrays {
+        lassign $spec width elements
+        if {![dict exists $found $array]} {
+            error "register_names: no flip-flop of $array"
+        }
+        set bits [dict get $found $array]
+        if {[llength $bits] != $width * $elements} {
+            error "register_names: $array has [llength $bits] flip-flops, not [expr {$width * $elements}]"
+        }
+        set words [lsort -unique -integer [lmap entry $bits {lindex $entry 1}]]
+        set expected {}
+        for {set index 0} {$index < [llength $words]} {incr index} {
+            lappend expected $index
+        }
+        if {$words ne $expected} {
+            error "register_names: words of $array are $words"
+        }
+        set word_bits [expr {[llength $bits] / [llength $words]}]
+        if {$word_bits % $width} {
+            error "register_names: $array has words of $word_bits bits, not whole elements of $width"
+        }
+        foreach entry $bits {
+            lassign $entry inst word bit
+            if {$bit >= $word_bits} {
+                error "register_names: [$inst getName] beyond a word of $word_bits bits"
+            }
+            set element [expr {$word * ($word_bits / $width) + $bit / $width}]
+            lappend renames [list $inst "$array\\\[$element\\\]\\\[[expr {$bit % $width}]\\\]_reg"]
+        }
+        puts "register_names: $array, [llength $words] words of $word_bits bits, [llength $bits] flip-flops named after $elements elements of $width bits"
+    }
+    # In two steps, so that no new name meets an old one
+    foreach entry $renames {
+        lassign $entry inst new
+        $inst rename "register_names_$new"
+    }
+    foreach entry $renames {
+        lassign $entry inst new
+        if {![$inst rename $new]} {
+            error "register_names: $new is taken"
+        }
+    }
+    return [llength $renames]
+}
