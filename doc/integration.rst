@@ -216,15 +216,12 @@ Open items
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``). The top's last full sign-off run (third
-pass, rerouted on the bank's final abstract) passes LVS, the macro views,
-IR drop, power, clocks, slew, routing, crossings and the gate-level runs,
-and leaves:
+pass, rerouted on the bank's final abstract, with the scoreboard's array
+flip-flops named after the RTL's elements at the finish stage) is SIGNOFF
+OPEN: every check passes, slack (setup +1.5 ps at SS, hold +0.6 ps at FF),
+rtl, equiv, LVS, the macro views, IR drop, power, clocks, slew, routing,
+crossings and the gate-level runs among them, except:
 
-- setup at SS 0.2 ps short on one input path (``dmr3_req_valid`` to
-  ``u_rd_alloc.last_winner[0]_reg``), which the post-route stage read as
-  met; pending;
-- the rtl check, which cannot match registers that the top's synthesis
-  merged into wide memory words; pending, with the planned synthesis fix;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 
@@ -232,6 +229,11 @@ Flat timing on that top meets setup and hold across both levels, with at
 least 20.2 ps of hold margin on every path across the bank boundary. The
 bank clock residual misses its 20 ps: the reroute's new global route put
 the east column banks up to 31.3 ps before the top's registers at SS, and
-banks 1 and 5 up to 22.6 ps after them at FF. The bank port budgets should
-not be taken as confirmed until the branches are balanced again on the
-routed top.
+bank 1 21.0 ps after them at FF. The bank port budgets should not be taken
+as confirmed until the branches are balanced again on the routed top,
+which needs a delay buffer on the east branches and another route.
+
+The final top netlist names 201 flip-flops of the scoreboard's ``limit``,
+``commit_count`` and ``request_engine`` arrays after their RTL elements;
+the synthesized netlist keeps synthesis's word names (``limit[0][0..8]``).
+Equivalence between the two holds (sign-off's equiv check).

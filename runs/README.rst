@@ -66,4 +66,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-22  rjd_top     post-route (6)       -17.1 ps    -17.1 ps   +0.9 ps    n/a         0         n/a    7,000       third-pass.rst
 12-22  both        flat timing (5)      +9.1 ps     0          +1.1 ps    n/a         n/a       n/a    n/a         third-pass.rst
 12-22  rjd_top     full sign-off, FAIL  -0.2 ps     -0.2 ps    +0.6 ps    n/a         1138      49807  7,000       third-pass.rst
+12-22  rjd_top     post-route (7)       -17.0 ps    -17.0 ps   +0.9 ps    n/a         0         n/a    7,000       third-pass.rst
+12-22  both        flat timing (6)      +10.5 ps    0          +0.7 ps    n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     rtl, retimed list    n/a         n/a        n/a        n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     rtl, renamed copy    n/a         n/a        n/a        n/a         n/a       n/a    n/a         third-pass.rst
+12-22  rjd_top     full sign-off, OPEN  +1.5 ps     0          +0.6 ps    n/a         1138      49807  7,000       third-pass.rst
+12-22  rjd_bank    ECO to views, again  +6.4 ps     0          +5.0 ps    n/a         0         n/a    2,576       third-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -21,8 +21,8 @@ rjd_top,exceptions,10
 rjd_top,hold_slack_ns,0.000565
 rjd_top,max_delays_ns,1.778
 rjd_top,period_ns,0.889
-rjd_top,power_mw,131.119
-rjd_top,setup_slack_ns,-0.000199
+rjd_top,power_mw,131.122
+rjd_top,setup_slack_ns,0.001505
 rjd_top,synth_cells,36078
 rjd_top,timed_endpoints,45710
 rjd_top,wire_length_um,1.04639e+06

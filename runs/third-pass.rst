@@ -507,3 +507,109 @@ margin. The checks on this database (``make LEVEL=rjd_top THREADS=2
 checks``) pass: the five chains shift through (7,542, 7,550, 7,542, 7,551
 and 50 flops), every control output is known after reset, SLVT 209 of
 49,807 cells (0.4%), utilization 14.8%.
+
+Setup margin, bank residual search and register names
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes followed that run, none of them to a wire.
+
+The post-route stage's setup rounds now repair every path under 2 ps of
+slack at SS, not under zero (``flow/postroute.tcl``). The top's hook
+(``flow/rjd_top/postroute.tcl``) now tries every buffer of the bank
+branches, not only each branch's last one, and keeps a swap that lowers the
+sum of the two corners' worst residuals by 0.5 ps without raising the worst
+of both, since the misses at SS and FF lie on different banks and no single
+swap lowered the worst of both. ``make -o build/rjd_top/stamps/bank_views -o
+build/rjd_top/stamps/cts LEVEL=rjd_top THREADS=8 postroute``::
+
+    postroute   872 s  setup WNS   -17.0 TNS     -17.0 ps  hold WNS FF    0.9 ps  cell area  6999.7 um2  utilization 14.8 %  cells swapped 52
+
+(-17.0 ps is again the flow's unconstrained scan path into
+``g_bank[4].u_bank/scan_in[1]``.) The rounds made 28 swaps; the input path
+that sign-off had read at -0.2 ps (``u_rd_alloc.last_winner[0]_reg/D``)
+went from -1.7 to +3.0 ps on the stage's timing. The residual search kept
+two of 28 candidates (``bank_clock_west_column_2_1`` and ``clock_delay_819455``
+to SLVT), SS -31.0 and FF +22.4 ps to SS -29.8 and FF +21.2 ps on its
+measure. Every other candidate was refused: the east branches' buffers,
+made SLVT, clock banks 2, 3, 6 and 7 sooner still (SS up to -38.4 ps), the
+delay chain and upper levels of the top's register tree, made SLVT, leave
+hold at FF below zero (-0.1 to -0.8 ps), and the west branches' upper
+buffers (FF down to +18.2 ps) worsen the stage's worst setup path. To clock
+the east banks later needs a slower cell than the flow's low-Vt BUFx12f,
+or another delay buffer and so another route.
+
+Flat timing on the finished top (``make flat-timing FLAT_CORNERS="SS
+FF"``)::
+
+    corner mode   setup WNS   setup TNS  hold WNS    hold TNS bnd setup  bnd hold   bank0   bank1   bank2   bank3   bank4   bank5   bank6   bank7 axi_clk
+    SS     func        10.5         0.0       0.7         0.0      60.6      22.6    -5.4     0.1   -31.0   -20.3    -5.6    -1.0   -31.3   -20.6     3.4
+    SS     shift     4355.5         0.0      12.6         0.0    8907.3      22.6   -26.5   -21.0   -51.8   -41.4   -26.7   -22.1   -52.2   -41.7    -2.6
+    FF     func       164.2         0.0       1.1         0.0     333.4      20.2    14.2    21.0    -8.3    -0.4    14.0    20.1    -8.6    -0.7    11.6
+    FF     shift     4626.0         0.0       3.8         0.0    9389.2      20.2     4.5    11.5   -18.0   -10.2     4.3    10.5   -18.3   -10.5     6.7
+    29 passed, 3 failed
+
+Setup and hold stay met flat (+10.5 ps at SS, +0.7 ps hold at SS, +1.1 ps
+at FF, boundary hold +20.2 ps). The bank residual still misses: -31.3 ps at
+SS on the east banks, +21.0 ps at FF on bank 1, and -52.2 ps at SS in shift.
+
+Register names. Two ways of meeting the rtl check's names were tried on
+the finished database, each with ``signoff run ... --only rtl`` in a folder
+of its own:
+
+- The scoreboard's and parser's unpaired registers listed under
+  ``[[retimed]]``, so that what they feed rests on random runs: rtl stayed
+  open, with more registers unpaired (524 of the RTL, 343 of the netlist)
+  and 1,061 next states unproved (550 s). The entry was taken out again.
+- The flip-flops of the three arrays that synthesis had read as memories
+  renamed after their elements, in a scratch copy of the database: bit k of
+  word w of an array of W-bit elements, with b bits a word, named as bit
+  k mod W of element w * b / W + k div W (``limit[0][3]`` became
+  ``limit[1][0]``; ``commit_count`` is two words of 64 bits,
+  ``request_engine`` two of 32). rtl passed, 6 of 6 items, every output and
+  every next state proved (373 s), and equiv against the unrenamed
+  synthesized netlist passed too (140 s). The names of ``u_parser.state``,
+  the parser's ``stage3_tones`` bits and the descriptor buffer's merged bits
+  needed nothing once these were paired.
+
+The top's finish hook now runs this renaming (``flow/rjd_top/register_names.tcl``,
+201 flip-flops) on the routed database before the final database, netlist
+and parasitics are written; it stops with an error where an array's
+flip-flops don't make whole words of whole elements (tried once with
+``limit`` given 4 elements: "u_scoreboard.limit has 9 flip-flops, not 12").
+No cell, pin or wire changes. The synthesized netlist keeps synthesis's
+names; the trial synthesis that names the elements at the source (above)
+stays the cleaner fix for a rebuild. The two rtl rows and the slack row
+left ``signoff/pending``.
+
+``make LEVEL=rjd_top THREADS=2 checks`` on the renamed database: the five
+chains shift through (7,542, 7,550, 7,542, 7,551 and 50 flops), the
+four-state reset run passes.
+
+``signoff run signoff/rjd_top.toml -j 12 --record`` on the renamed top
+(67 minutes, the DRC deck 4,010 s of them; ``runs/signoff.csv``)::
+
+    SIGNOFF OPEN rjd_top (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        33 of 33 items passed
+            setup/func/SS +1.5 ps, dmr1_req_valid to g_rd_port[3].u_rd_port.wait_age[1]_reg/D
+            hold/func/FF +0.565 ps, hold/func/TT +5.66 ps (dmr3_req_addr[3] to g_rd_port[3].u_rd_port.held_addr[3]_reg/D)
+    PASS  rtl          921 of 921 outputs and 8,642 of 8,642 next states proved equal to the RTL
+    PASS  equiv, lvs, macros, crossings, routing, gatesim (24 of 24), mutants, coverage, bench
+    PASS  clocks       port skew 34.4 ps at SS (at most 44.45)
+    PASS  electrical   worst slew 319.2 ps at SS (at most 320)
+    PASS  ir           drop/VDD 1.5106 %, drop/VSS 1.497 %
+    PASS  power        131.1 mW on test=workload, TT
+    OPEN  drc          rule/M4.W.3 1,138, the pending tool: row (tried again, unchanged)
+
+Every check but DRC passes; DRC is open only on the pending ``tool:`` row.
+The top is not signed off (SIGNOFF OPEN), and the flat bank residual,
+which sign-off does not measure, stays missed.
+
+Bank rebuilt from the committed scripts. The bank's ECO, routing and
+post-route stamps had gone stale, since ``flow/eco_route.tcl`` and
+``flow/postroute.tcl`` changed after its signed-off databases were made. In
+a clean clone at the same commit, with a copy of the bank's build folder,
+``make LEVEL=rjd_bank THREADS=8 gds views`` ran the stages again (eco 155 s,
+eco_route 4,583 s, postroute 73 s, finish 66 s): the final netlist, DEF,
+SPEF, LEF abstract and the three Liberty views came out byte for byte equal
+to the signed-off ones (md5), so the signed-off bank is what the committed
+flow makes.

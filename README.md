@@ -56,20 +56,26 @@ leave the database's abstract unlike the bank's view (macros); the ECO's
 routing stage now reads its database from DEF with the final abstract and
 routes the whole top again from a new global route. The shift-mode crossing
 entry matched nothing in this version of sign-off and is dropped. The rtl
-check finds names that the top's synthesis merged into wide memory words;
-that is pending with what was traced (`signoff/pending`).
+check found names that the top's synthesis merged into wide memory words;
+the finish stage now names those flip-flops after the RTL (below).
 
 The top rerouted on the final abstract (detailed route 2 h 38 min, no
-router violation) was signed off again in full (`signoff run
-signoff/rjd_top.toml -j 12 --record`, runs/third-pass.rst): LVS, the macro
-views and crossings now pass, with IR, power, clocks, slew, routing and the
-gate-level runs; rtl is OPEN on its pending rows and DRC on the pending
-M4.W.3 row. The top still fails one item: setup at SS misses by 0.2 ps on
-one input path (`dmr3_req_valid` to `u_rd_alloc.last_winner[0]_reg`), which
-the post-route stage read as met; it is in `signoff/pending`. The new global
-route also moved the bank clock branches apart, so flat timing's bank
-residual misses 20 ps again (up to -31.3 ps at SS, +22.6 ps at FF), while
-setup and hold are met flat. **The top is not signed off.**
+router violation) was signed off again in full, and then once more after
+two changes that touch no wire: the post-route stage's setup rounds repair
+to a 2 ps margin, and the top's finish stage names the flip-flops of three
+scoreboard arrays, which synthesis had read as wide memory words, after the
+RTL's elements (`flow/rjd_top/register_names.tcl`). On that last run
+(`signoff run signoff/rjd_top.toml -j 12 --record`, runs/third-pass.rst)
+**the top is SIGNOFF OPEN**: 28 checks pass, among them slack (setup +1.5 ps
+at SS, hold +0.6 ps at FF), rtl (every output and all 8,642 next states
+proved equal to the RTL), equiv, LVS, macros, crossings, clocks, IR, power,
+routing and the gate-level runs; DRC is open only on the pending `tool:` row
+M4.W.3. Flat timing meets setup and hold across both levels, but its bank
+clock residual, which sign-off does not measure, still misses 20 ps (up to
+-31.3 ps at SS on the east banks, +21.0 ps at FF on bank 1): the ECO route's
+new global route moved the east branches, and clocking them later needs a
+slower buffer than the flow's or another route. **The top is not signed
+off.**
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -82,11 +88,11 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending (third pass; OPEN on the first two, one slew pin pending) | `signoff run signoff/rjd_bank.toml --record`, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | FAIL. Third pass, last full run: slack fails (setup -0.2 ps at SS on one input path, pending), rtl OPEN (pending: names merged by synthesis), drc OPEN (pending tool: row M4.W.3); every other check passes, LVS, macros and crossings included. The run before it, on the top routed on the bank's early abstract, failed lvs, macros and crossings too | `signoff run signoff/rjd_top.toml -j 12 --record` on the top rerouted on the bank's final abstract, runs/third-pass.rst; runs/first-full-pass.rst, runs/second-pass.rst |
+| Top sign-off | SIGNOFF PASS | OPEN. Third pass, last full run: 28 checks pass, drc OPEN on the pending tool: row M4.W.3 only. The run before failed slack by 0.2 ps at SS and had rtl open; the one before that, on the top routed on the bank's early abstract, failed lvs, macros and crossings too | `signoff run signoff/rjd_top.toml -j 12 --record` on the renamed top, runs/third-pass.rst; runs/first-full-pass.rst, runs/second-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | third pass, last run: setup -0.2 ps at SS (one endpoint, pending), met at TT and FF and in shift; hold met at every corner (+0.6 ps at FF); no slew pin over the limit. The run before: setup +0.4 ps, hold +1.4 ps | `signoff run signoff/rjd_top.toml -j 12 --record` on the top rerouted on the bank's final abstract, runs/third-pass.rst |
-| Flat timing, both levels, SS and FF | met | third pass, last top: setup +9.1 ps at SS, hold +1.1 ps at FF, boundary setup +60.6 ps and hold +20.2 ps, met in both modes (the run before: +7.1 and +1.8 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/third-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | third pass, last top: -31.3 to +4.7 ps at SS, -8.6 to +22.6 ps at FF in the functional mode, -52.2 ps at SS in shift (missed: the reroute's new global route moved the east branches 26 ps from the west ones). The top before the reroute: -16.3 to +13.1 ps (met in the functional mode) | `make flat-timing`, runs/third-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | third pass, last run: setup +1.5 ps at SS, met at TT and FF and in shift; hold +0.6 ps at FF, +5.7 ps at TT; no slew pin over the limit (worst 319.2 ps). The run before: setup -0.2 ps on one input path | `signoff run signoff/rjd_top.toml -j 12 --record` on the renamed top, runs/third-pass.rst |
+| Flat timing, both levels, SS and FF | met | third pass, last top: setup +10.5 ps at SS, hold +0.7 ps at SS and +1.1 ps at FF, boundary setup +60.6 ps and hold +20.2 ps, met in both modes | `make flat-timing FLAT_CORNERS="SS FF"`, runs/third-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | third pass, last top: -31.3 to +0.1 ps at SS, -8.6 to +21.0 ps at FF in the functional mode, -52.2 ps at SS in shift (missed: the reroute's new global route moved the east branches about 26 ps from the west ones; the post-route Vt search took FF from +22.6 to +21.0 ps). The top before the reroute: -16.3 to +13.1 ps (met in the functional mode) | `make flat-timing`, runs/third-pass.rst |
 | Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (third pass, and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
 | Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (third pass; 130.9 mW on the second) | sign-off power |
 | Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again) | sign-off routing, drc |
@@ -101,7 +107,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third pass); top 14.8% of the core beside the banks (third pass) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.4% (third pass) | `make LEVEL=... check-targets` |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.4% (third pass, 215 of 49,807 on the last top) | `make LEVEL=... check-targets` |
 | Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops, third pass too), top 5 chains (7,542 to 7,551 and 50), third pass too | `make LEVEL=... check-scan` |
 | No unknown control output after reset (four-state, final netlists) | none | pass, bank (third pass too) and top (21 outputs), third pass too | `make LEVEL=... check-reset` |
 | Detailed route | no violation | bank 0 after 3 h 32 min at 4 threads, 2 h 18 min at 8 (third pass) and 48 min in its ECO; top 0 after 1 h 53 min (first pass), 1 h 44 min (second) and 2 h 24 min beside the bank's (third); the ECO's full reroutes 2 h 20 min and, on the final abstract, 2 h 38 min | runs/bank-route-signoff.rst, runs/top-route.rst, runs/second-pass.rst |
@@ -116,7 +122,7 @@ at 8 threads).
 That is longer than one working session here, so the levels have been built
 in parts, each part by make.
 
-Four items are pending. One is the top's setup at SS, 0.2 ps short on one input path on the last run. Two are the rtl check's outputs and registers at the top, whose cause and planned fix (a synthesis that keeps each array element's registers) are in `signoff/pending` and runs/third-pass.rst. One has a `tool:` reason. The top's DRC finds the rule
+One item is pending, with a `tool:` reason. The top's DRC finds the rule
 M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
 bank's M4 via landings on the SRAMs' supply rails. The SRAM has no layout, and
 sign-off draws a kit macro's pins only at the level that places it, so the
