@@ -25,7 +25,12 @@ proc ps {seconds} {
 # Liberty
 # A kit file comes first, so the session works in ps and fF. The banks are
 # timed through their netlist, so the bank's Liberty views are never read.
-foreach library [concat [kit_libraries $corner $place_flavours] $macro_libs] {
+# The top's clock branches may hold buffers of its slow clock flavour.
+set flavours $place_flavours
+if {[info exists clock_slow_flavour]} {
+    lappend flavours $clock_slow_flavour
+}
+foreach library [concat [kit_libraries $corner $flavours] $macro_libs] {
     read_liberty $library
 }
 if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {

@@ -72,7 +72,7 @@ for source in "${sources[@]}"; do
 done
 {
     awk '/^primitive/,/^endprimitive/' "${sources[1]}"
-    for flavour in L SL; do
+    for flavour in L SL R; do
         for source in "${sources[@]}"; do
             awk '/^primitive/,/^endprimitive/ {next}
                  /^[ \t]*\/\/ Timing/ {timing = 1}

@@ -139,7 +139,7 @@ done
 # Liberty gives every cell but the clock gate, whose model is written here
 # for each one that the netlists use.
 libraries=""
-for flavour in L SL; do
+for flavour in L SL R; do
     for group in SIMPLE INVBUF AO OA SEQ; do
         library=$(ls $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_TT_nldm_*.lib* 2>/dev/null | head -n 1)
         if [ -z "$library" ]; then

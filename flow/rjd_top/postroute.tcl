@@ -1,6 +1,7 @@
 # Top post-route hook: port register skew and bank clock balance by Vt alone
-# Both steps change only a clock buffer's Vt (SL for L or L for SL, the same
-# footprint, so no wire changes), judged on this stage's extraction.
+# Both steps change only a clock buffer's Vt (SL for L or L for SL, and for a
+# bank branch's buffer also R for L or L for R; the same footprint, so no wire
+# changes), judged on this stage's extraction.
 #
 # Port registers: sign-off's timing on the third pass's finished top found
 # five registers on port paths clocked more than 5% of the period (44.45 ps)
@@ -16,11 +17,13 @@
 # read banks g_bank[2] and [6] 31 ps early at SS and g_bank[1] and [5] 23 ps
 # late at FF, against the 20 ps limit: the new global route moved the branch
 # wires after the ECO's clock balance had been set on the old ones. The east
-# branches' buffers are low-Vt BUFx12f, with no slower twin in the flow's
-# libraries, so the SS miss is taken by clocking the top's registers sooner
-# and the FF miss by clocking the west banks sooner. The candidates are every
-# buffer of the bank branches and the buffers that clock only the top's
-# registers. A change stays where it lowers the flat residual (see below) and
+# branches' buffers were low-Vt BUFx12f already, and with SLVT alone the search
+# could only clock the top's registers sooner, which broke hold at FF. So a
+# bank branch's buffer may now also become RVT (the level's slow clock
+# flavour, see flow/rjd_top/settings.tcl), which clocks its banks later, more
+# so at SS than at FF. The candidates are every buffer of the bank branches
+# and the buffers that clock only the top's registers; the latter keep to LVT
+# and SLVT. A change stays where it lowers the flat residual (see below) and
 # leaves neither worst slack worse below zero, until the worst is 16 ps or
 # less (flat timing read 1.4 ps more than this measure on the third pass).
 
@@ -39,6 +42,18 @@ proc other_vt {master} {
         }
     }
     return ""
+}
+
+# A bank branch buffer's other flavours: SLVT or RVT for LVT, LVT for either
+proc branch_twins {master} {
+    set slow _ASAP7_75t_$::clock_slow_flavour
+    foreach {from tos} [list _ASAP7_75t_SL {_ASAP7_75t_L} _ASAP7_75t_L [list _ASAP7_75t_SL $slow] $slow {_ASAP7_75t_L}] {
+        if {[string match *$from $master]} {
+            set base [string range $master 0 end-[string length $from]]
+            return [lmap to $tos {string cat $base $to}]
+        }
+    }
+    return {}
 }
 
 # Worst flat residual over some banks' clk pins, one value a corner
@@ -241,19 +256,34 @@ for {set pass 1} {$pass <= 4 && [worst_abs $residual] > 16.0} {incr pass} {
         if {[worst_abs $residual] <= 16.0} break
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
-        set twin [other_vt $master]
-        if {$twin eq ""} continue
-        lassign [worst_slacks] setup hold
-        try_swap $cell $twin
-        set after [branch_residuals $bank_pins $clk_flops]
-        lassign [worst_slacks] new_setup new_hold
-        if {![residual_gain $residual $after] || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
-            undo_swap $cell $master
-            puts "postroute: bank residual, pass $pass, $name kept as $master ($twin: [residual_text $after] ps, setup [format %.1f $new_setup], hold [format %.1f $new_hold] ps)"
-            continue
+        if {$name in $bank_side} {
+            set twins [branch_twins $master]
+        } else {
+            set twins [lsearch -all -inline -not [list [other_vt $master]] {}]
         }
-        puts "postroute: bank residual, pass $pass, $name to $twin, [residual_text $residual] to [residual_text $after] ps"
-        set residual $after
+        # Each flavour is tried, and the one that lowers the worst over both
+        # corners most, of those that pass, is kept.
+        lassign [worst_slacks] setup hold
+        set best ""
+        set best_after {}
+        foreach twin $twins {
+            try_swap $cell $twin
+            set after [branch_residuals $bank_pins $clk_flops]
+            lassign [worst_slacks] new_setup new_hold
+            undo_swap $cell $master
+            if {![residual_gain $residual $after] || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+                puts "postroute: bank residual, pass $pass, $name kept as $master ($twin: [residual_text $after] ps, setup [format %.1f $new_setup], hold [format %.1f $new_hold] ps)"
+                continue
+            }
+            if {$best eq "" || [worst_abs $after] < [worst_abs $best_after]} {
+                set best $twin
+                set best_after $after
+            }
+        }
+        if {$best eq ""} continue
+        try_swap $cell $best
+        puts "postroute: bank residual, pass $pass, $name to $best, [residual_text $residual] to [residual_text $best_after] ps"
+        set residual $best_after
         incr kept
     }
     if {!$kept} break

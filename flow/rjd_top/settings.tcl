@@ -20,6 +20,26 @@ foreach {corner name} {SS slow FF fast TT typical} {
         dict set corner_macro_libs $corner $bank_views/rjd_bank_$name.lib
     }
 }
+
+# Slow clock buffers
+# The post-route stage's bank clock balance may take a bank branch's buffer to
+# RVT, the kit's slowest flavour, on the same footprint, so that no wire
+# changes. On the third pass the east banks were clocked 31 ps early at SS
+# with every branch buffer in LVT already. A BUFx12f driving 46 fF from a
+# 40 ps edge takes 12.7 ps longer in RVT than in LVT at SS and 5.6 ps longer
+# at FF (the kit's Liberty), so it also narrows the banks' spread between the
+# corners. The RVT buffers' Liberty is read at every corner, and RVT is kept
+# out of mapping and repair.
+set clock_slow_flavour R
+lappend cell_lefs $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+lappend cell_gds $kit/gds/asap7sc7p5t_28_R_220121a.gds
+lappend dont_use *_ASAP7_75t_R
+set clock_slow_libs {}
+foreach corner {SS FF TT} {
+    dict set clock_slow_libs $corner [lsearch -inline [kit_libraries $corner $clock_slow_flavour] *_INVBUF_*]
+    dict lappend corner_macro_libs $corner [dict get $clock_slow_libs $corner]
+}
+
 if {[info commands yosys] eq ""} {
     if {![file exists $bank_lef]} {
         error "the top needs the bank abstract $bank_lef"
