@@ -176,7 +176,13 @@ foreach inst $changed {
 close $output
 puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
 
-global_route -end_incremental
+# The changed nets' guides, with the routes of every other net held. On the
+# fourth pass's top, 1,002 hold buffers left this route short of resources
+# (GRT-0232, congestion too high) where the full route had none, so it may
+# end with overflow: the detailed router works from these guides and
+# reports what it cannot route, and the top routes every net from a new
+# global route in its routing stage anyway.
+global_route -end_incremental -allow_congestion
 
 filler_placement $fill_cells
 check_placement
