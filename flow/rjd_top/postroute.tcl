@@ -299,3 +299,73 @@ read_constraints
 foreach corner $corners {
     read_spef -corner $corner $build/eco.spef
 }
+
+# Hold by a slower data path
+# On the fourth pass's top, sign-off read hold at FF 0.7 ps short on two
+# input paths into a write port's spare registers (eqw0_addr[9] and
+# eqw0_data[34] to g_wr_port[0].u_wr_port.spare[137] and [34]), whose clock
+# leaves the common hold step had already made SLVT; the port budgets'
+# reference register then moved with the clock swaps above. Here a buffer on
+# such a path, from the endpoint back, becomes RVT (a BUFx2 is about 3 ps
+# slower at FF), which delays its data and leaves every clock as it is. A
+# swap stays where the endpoint's hold gains, its setup at SS keeps the
+# setup rounds' 2 ps margin (or loses nothing below it), and neither worst
+# slack gets worse below zero. Endpoints under 1.5 ps of hold are taken,
+# since this stage and sign-off differed by up to 0.5 ps on these paths.
+proc slower_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {![string match BUF*_ASAP7_75t_L $master]} {
+        return ""
+    }
+    return [string range $master 0 end-1]$::clock_slow_flavour
+}
+
+proc endpoint_slack {pin min_max} {
+    set path [lindex [find_timing_paths -path_delay $min_max -to $pin] 0]
+    if {$path eq ""} {
+        return 1e9
+    }
+    return [get_property $path slack]
+}
+
+set hold_target 1.5
+set hold_paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -slack_max $hold_target]
+set hold_entries {}
+foreach path $hold_paths {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {[llength $cell] && [get_property $pin direction] eq "output"} {
+            set cells [linsert $cells 0 [get_full_name $cell]]
+        }
+    }
+    lappend hold_entries [list [get_full_name [get_property $path endpoint]] $cells]
+}
+puts "postroute: [llength $hold_entries] hold endpoints under [format %.1f $hold_target] ps"
+foreach entry $hold_entries {
+    lassign $entry name cells
+    set endpoint [get_pins -quiet $name]
+    if {![llength $endpoint]} continue
+    foreach cell_name $cells {
+        set before [endpoint_slack $endpoint min]
+        if {$before >= $hold_target} break
+        set cell [get_cells $cell_name]
+        set twin [slower_twin $cell]
+        if {$twin eq ""} continue
+        set setup_before [endpoint_slack $endpoint max]
+        lassign [worst_slacks] setup hold
+        set master [get_property $cell ref_name]
+        try_swap $cell $twin
+        set after [endpoint_slack $endpoint min]
+        set setup_after [endpoint_slack $endpoint max]
+        lassign [worst_slacks] new_setup new_hold
+        if {$after <= $before || $setup_after < min($setup_before, 2.0)
+            || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+            undo_swap $cell $master
+            puts "postroute: hold, $cell_name kept as $master ($twin: hold [format %.1f $after], setup [format %.1f $setup_after] ps at $name)"
+            continue
+        }
+        puts "postroute: hold, $cell_name to $twin for $name, hold [format %.1f $before] to [format %.1f $after] ps, setup [format %.1f $setup_after] ps"
+    }
+}
