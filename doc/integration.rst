@@ -215,25 +215,31 @@ Open items
 ----------
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
-PASS, ``runs/third-pass.rst``). The top's last full sign-off run (third
-pass, rerouted on the bank's final abstract, with the scoreboard's array
-flip-flops named after the RTL's elements at the finish stage) is SIGNOFF
-OPEN: every check passes, slack (setup +1.5 ps at SS, hold +0.6 ps at FF),
-rtl, equiv, LVS, the macro views, IR drop, power, clocks, slew, routing,
-crossings and the gate-level runs among them, except:
+PASS, ``runs/third-pass.rst``, and again from an empty build folder in
+``runs/fourth-pass.rst`` with the same figures). The top as ``make``
+builds it now, on the bank's final views from the start, is described in
+``runs/fourth-pass.rst``; its sign-off is open on:
 
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
-  (``check-targets``' ``sram-landings`` stands in).
+  (``check-targets``' ``sram-landings`` stands in);
+- equiv on the registers of the scoreboard's ``commit_count`` and
+  ``request_engine`` arrays, pending: the finish stage names their
+  flip-flops after the RTL's elements, the synthesized netlist keeps the
+  wide memory words' names, and element 1 meets word 1 by name. The rtl
+  check proves every next state and output of the final netlist equal to
+  the RTL.
 
-Flat timing on that top meets setup and hold across both levels, with at
-least 20.2 ps of hold margin on every path across the bank boundary. The
-bank clock residual misses its 20 ps: the reroute's new global route put
-the east column banks up to 31.3 ps before the top's registers at SS, and
-bank 1 21.0 ps after them at FF. The bank port budgets should not be taken
-as confirmed until the branches are balanced again on the routed top,
-which needs a delay buffer on the east branches and another route.
+Flat timing on that top meets setup and hold across both levels (at least
+27.9 ps of hold margin on every path across the bank boundary), and the
+bank clock residual is within its 20 ps at SS and FF in both modes (-4.3
+to +18.6 ps in the functional mode). Three BUFx12f on the east bank
+branches are RVT, set by the post-route clock balance; the top's netlist
+holds 17 RVT cells in all (those three and 14 BUFx2 on hold paths), so an
+integrator's timing session needs the kit's RVT Liberty besides LVT and
+SLVT.
 
 The final top netlist names 201 flip-flops of the scoreboard's ``limit``,
 ``commit_count`` and ``request_engine`` arrays after their RTL elements;
 the synthesized netlist keeps synthesis's word names (``limit[0][0..8]``).
-Equivalence between the two holds (sign-off's equiv check).
+Sign-off's equiv check, which pairs the two netlists' registers by name,
+passed on the third pass's top and fails on the fourth pass's (see above).

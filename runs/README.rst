@@ -72,4 +72,11 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-22  rjd_top     rtl, renamed copy    n/a         n/a        n/a        n/a         n/a       n/a    n/a         third-pass.rst
 12-22  rjd_top     full sign-off, OPEN  +1.5 ps     0          +0.6 ps    n/a         1138      49807  7,000       third-pass.rst
 12-22  rjd_bank    ECO to views, again  +6.4 ps     0          +5.0 ps    n/a         0         n/a    2,576       third-pass.rst
+12-22  rjd_bank    make signoff, bank   +6.4 ps     0          +4.5 ps    n/a         0         18382  2,576       fourth-pass.rst
+12-22  rjd_top     route (4)            -166.2 ps   -390.3 ps  -11.8 ps   0           0         n/a    6,953       fourth-pass.rst
+12-22  rjd_top     make signoff, stop   n/a         n/a        n/a        n/a         n/a       n/a    n/a         fourth-pass.rst
+12-22  rjd_top     post-route (8)       -0.7 ps     -0.7 ps    -0.6 ps    n/a         0         n/a    7,033       fourth-pass.rst
+12-22  both        flat timing (7)      +2.5 ps     0          +0.1 ps    n/a         n/a       n/a    n/a         fourth-pass.rst
+12-22  rjd_top     sign-off, stopped    met         0          -0.7 ps    n/a         n/a       50198  7,033       fourth-pass.rst
+12-22  rjd_top     post-route (9)       -0.7 ps     -0.7 ps    +0.1 ps    n/a         0         n/a    7,033       fourth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================
