@@ -79,4 +79,6 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-22  both        flat timing (7)      +2.5 ps     0          +0.1 ps    n/a         n/a       n/a    n/a         fourth-pass.rst
 12-22  rjd_top     sign-off, stopped    met         0          -0.7 ps    n/a         n/a       50198  7,033       fourth-pass.rst
 12-22  rjd_top     post-route (9)       -0.7 ps     -0.7 ps    +0.1 ps    n/a         0         n/a    7,033       fourth-pass.rst
+12-22  rjd_top     full sign-off, OPEN  +0.1 ps     0          +0.1 ps    n/a         1138      50198  7,033       fourth-pass.rst
+12-22  both        flat timing (8)      +2.5 ps     0          +0.1 ps    n/a         n/a       n/a    n/a         fourth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -184,3 +184,57 @@ constrained, clocks, sdc, mutants and the design and layout checks).
   renaming passed equiv; why this one pairs differently was not found. The
   fix is to give the flip-flops the elements' names at synthesis, which
   rebuilds the top; it is in ``signoff/pending`` until then.
+
+Top, post-route again and full sign-off
+---------------------------------------
+
+``make LEVEL=rjd_top THREADS=8 gds`` (20:45 to 20:58, 762 s) ran the
+post-route stage with the new hold step (17 endpoints under 1.5 ps, 14
+BUFx2 made RVT, among them the two input paths: -0.6 to +3.8 ps and -0.5 to
++3.7 ps on the stage's timing), then finish and stream-out::
+
+    postroute   655 s  setup WNS    -0.7 TNS      -0.7 ps  hold WNS FF    0.1 ps  cell area  7032.5 um2  utilization 14.9 %  cells swapped 24
+    finish       86 s  setup WNS    -0.7 TNS      -0.7 ps  hold WNS FF    0.1 ps  cell area  7032.5 um2  utilization 14.9 %  parasitics extracted
+
+(+0.1 ps is ``u_axil_regs.reject_counter[14]_reg`` to ``s_axi_rdata[14]``,
+a path with no buffer on it.) The top's netlist holds 17 RVT cells: three
+BUFx12f on the east bank branches and 14 BUFx2.
+
+``signoff run signoff/rjd_top.toml -j 8 --record`` (2,065 s)::
+
+    SIGNOFF OPEN rjd_top (not signed off): 27 passed; open: equiv, drc; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  slack        setup/func/SS +0.102 ps, dmr3_req_addr[2] to u_rd_alloc.last_winner[0]_reg/D
+                       hold/func/FF +0.114 ps, u_axil_regs.reject_counter[14]_reg to u_axil_regs.s_axi_rdata[14]_reg/D
+                       hold/func/TT +2.853 ps
+    PASS  electrical   0 pins over; worst slew 315.9 ps at SS (at most 320)
+    PASS  clocks       16 of 16 (port skew 36.5 ps at SS, at most 44.45)
+    PASS  ir           1.5104 % (at most 2)
+    PASS  power        131.1 mW
+    PASS  rtl, lvs, macros, crossings, gatesim (24 of 24), mutants, levels, goals, routing
+    OPEN  equiv        the pending row (the same 19 registers and 6 without a partner)
+    OPEN  drc          rule/M4.W.3: 1,138, the pending tool: row (tried again with signoff 1.6d, unchanged)
+
+``runs/signoff.csv`` holds this run's figures. Setup and hold pass by
+about 0.1 ps each. Flat timing and the checks were run again on this
+database (``make flat-timing``, 174 s; ``make LEVEL=rjd_top THREADS=4
+checks``, 279 s) and gave the same figures as above: 32 of 32 flat checks
+pass, and so do the five chains, the reset run and the floorplan targets.
+
+Wall time
+---------
+
+Stage times of this pass, all at 8 threads on this machine: the bank to its
+views 1 h 20 min, its sign-off 4.5 min and checks about 40 s; the top's
+synthesis to detailed route 1 h 13 min, its ECO with the full reroute 56
+min, post-route, finish and stream-out 13 min; the top's sign-off 34 min,
+its checks 5 min and flat timing 3 min. In all, about 4 h 30 min. The single
+``make signoff`` run stopped at the top's ECO after 2 h 43 min, so that
+figure is the sum of its stages, not the wall time of one uninterrupted run.
+
+Open
+----
+
+- The top is SIGNOFF OPEN, not PASS: DRC M4.W.3 (``tool:``) and equiv on the
+  renamed registers (pending, fix at synthesis, which rebuilds the top).
+- The top's setup and hold margins at sign-off are about 0.1 ps.
+- ``make signoff`` has not yet run through in one go.

@@ -74,8 +74,32 @@ M4.W.3. Flat timing meets setup and hold across both levels, but its bank
 clock residual, which sign-off does not measure, still misses 20 ps (up to
 -31.3 ps at SS on the east banks, +21.0 ps at FF on bank 1): the ECO route's
 new global route moved the east branches, and clocking them later needs a
-slower buffer than the flow's or another route. **The top is not signed
-off.**
+slower buffer than the flow's or another route.
+
+A fourth pass ran `make signoff` from an empty build folder on a new,
+faster machine (runs/fourth-pass.rst). The bank came out with every stage
+figure and sign-off figure of the third pass, **SIGNOFF PASS** again. The
+top was built on the bank's final views from the start, for the first time.
+Two changes came with it: the top's post-route clock balance may now make a
+bank branch's buffer RVT, which clocks the east banks later, and the ECO's
+incremental global route may end with overflow. Without that second change
+the ECO's 1,002 hold buffers stopped `make signoff` there. On that top flat timing
+passes all 32 of its checks, and for the first time **the bank clock
+residual is within 20 ps at SS and FF in both modes** (-4.3 to +18.6 ps in
+the functional mode, -13.6 ps at worst in shift). The first sign-off run
+of the new top found hold 0.7 ps short on two input paths, which the
+post-route hook now mends by making data-path buffers RVT. It also failed
+equiv: the final netlist names three scoreboard arrays' flip-flops after
+the RTL's elements, the synthesized netlist keeps their word names, and
+element 1 meets word 1 by name. The rtl check proves every next state
+and output of the final netlist equal to the RTL. That item is pending
+until synthesis names these flip-flops itself. On the top made again with
+that hold step, the full sign-off run (`signoff run signoff/rjd_top.toml -j 8
+--record`, runs/fourth-pass.rst) is **SIGNOFF OPEN**. 27 checks pass, among
+them slack (setup +0.1 ps at SS, hold +0.1 ps at FF), rtl, LVS, macros,
+clocks, IR (1.51%), power (131.1 mW) and the gate-level runs. Two checks are
+open, each on its pending row: equiv, and DRC M4.W.3 (tried again,
+unchanged). **The top is not signed off.**
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -87,16 +111,16 @@ Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending (third pass; OPEN on the first two, one slew pin pending) | `signoff run signoff/rjd_bank.toml --record`, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | OPEN. Third pass, last full run: 28 checks pass, drc OPEN on the pending tool: row M4.W.3 only. The run before failed slack by 0.2 ps at SS and had rtl open; the one before that, on the top routed on the bank's early abstract, failed lvs, macros and crossings too | `signoff run signoff/rjd_top.toml -j 12 --record` on the renamed top, runs/third-pass.rst; runs/first-full-pass.rst, runs/second-pass.rst |
+| Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | OPEN. Fourth pass, top built by make on the bank's final views: 27 checks pass; equiv (renamed scoreboard registers) and drc (tool: row M4.W.3) open on their pending rows. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fourth-pass.rst; runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | third pass, last run: setup +1.5 ps at SS, met at TT and FF and in shift; hold +0.6 ps at FF, +5.7 ps at TT; no slew pin over the limit (worst 319.2 ps). The run before: setup -0.2 ps on one input path | `signoff run signoff/rjd_top.toml -j 12 --record` on the renamed top, runs/third-pass.rst |
-| Flat timing, both levels, SS and FF | met | third pass, last top: setup +10.5 ps at SS, hold +0.7 ps at SS and +1.1 ps at FF, boundary setup +60.6 ps and hold +20.2 ps, met in both modes | `make flat-timing FLAT_CORNERS="SS FF"`, runs/third-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | third pass, last top: -31.3 to +0.1 ps at SS, -8.6 to +21.0 ps at FF in the functional mode, -52.2 ps at SS in shift (missed: the reroute's new global route moved the east branches about 26 ps from the west ones; the post-route Vt search took FF from +22.6 to +21.0 ps). The top before the reroute: -16.3 to +13.1 ps (met in the functional mode) | `make flat-timing`, runs/third-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (third pass, and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
-| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (third pass; 130.9 mW on the second) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again) | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass; top pass on the last run (3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/fourth-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | met, fourth pass: -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/fourth-pass.rst, runs/third-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD at the stated bump array (fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (fourth and third pass; 130.9 mW on the second) | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
@@ -104,31 +128,37 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third pass); top 14.8% of the core beside the banks (third pass) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.9% of the core beside the banks (fourth pass; 14.8% on the third) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (third pass), top 0.4% (third pass, 215 of 49,807 on the last top) | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops, third pass too), top 5 chains (7,542 to 7,551 and 50), third pass too | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank (third pass too) and top (21 outputs), third pass too | `make LEVEL=... check-reset` |
-| Detailed route | no violation | bank 0 after 3 h 32 min at 4 threads, 2 h 18 min at 8 (third pass) and 48 min in its ECO; top 0 after 1 h 53 min (first pass), 1 h 44 min (second) and 2 h 24 min beside the bank's (third); the ECO's full reroutes 2 h 20 min and, on the final abstract, 2 h 38 min | runs/bank-route-signoff.rst, runs/top-route.rst, runs/second-pass.rst |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.4% (fourth pass, 214 of 50,198; 17 more cells are RVT: three bank clock buffers and 14 hold-path buffers) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), fourth pass, as on the third | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), fourth pass, as on the third | `make LEVEL=... check-reset` |
+| Detailed route | no violation | fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
-sign-off and the project's checks. It has not been run end to end in one
-go. From the stage times of the third pass (runs/third-pass.rst) it takes
-about eight to nine hours at 8 threads: the bank's detailed route 2 h 18 min and its
-ECO 51 min, the top's detailed route 1 h 44 min alone (2 h 24 min beside the
-bank's) and its ECO, which at the top routes every net again (2 h 20 min
-at 8 threads).
-That is longer than one working session here, so the levels have been built
-in parts, each part by make.
+sign-off and the project's checks. On the fourth pass it ran from an empty
+build folder at 8 threads (runs/fourth-pass.rst): the bank to its views in
+1 h 20 min, its sign-off (PASS) and checks in 5 min, the top to its routed
+database in 1 h 13 min. Its run then stopped at 18:26, after 2 h 43 min
+(9,801 s), in the top's ECO (incremental global route, GRT-0232). With the ECO
+changed, the top's stages from the ECO on were run again by `make
+LEVEL=rjd_top gds` (1 h 8 min), and then the top's sign-off, checks and
+flat timing. Both levels were therefore built by make from an empty folder,
+but not by one uninterrupted run of `make signoff`: that run stopped at the top's
+ECO, and the stages after it ran from a second command. By these stage
+times one run takes about four and a half hours on this machine.
 
-One item is pending, with a `tool:` reason. The top's DRC finds the rule
+Two items are pending. The first has a `tool:` reason: the top's DRC finds the rule
 M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
 bank's M4 via landings on the SRAMs' supply rails. The SRAM has no layout, and
 sign-off draws a kit macro's pins only at the level that places it, so the
 same landings pass at the bank's level. Our `check-targets` stands in with
 the `sram-landings` check, which finds every landing over an SRAM (1,314 in
-the bank) on an SRAM supply pin of its own net.
+the bank) on an SRAM supply pin of its own net. The second is the top's
+equiv check on the registers of three scoreboard arrays, whose names the
+finish stage changes after synthesis (see above). The rtl check proves the
+same final netlist's next states and outputs equal to the RTL.
 
 The project's own checks cover what sign-off does not measure: scan shift,
 four-state reset simulation, flat timing, the floorplan targets and the SRAM
