@@ -72,7 +72,7 @@ FLOW_STAMP_SETTINGS = -- "$(FLOW_OPENROAD_VERSION)" "threads $(THREADS)"
 
 # Synthesis
 $(FLOW_BUILD)/stamps/synth: flow-force
-	@scripts/stamp.sh $@ $(FLOW_RTL) designs/$(LEVEL).json flow/synth.tcl $(call flow_hook,synth) $(FLOW_SETTINGS) -- "$(FLOW_YOSYS_VERSION)"
+	@scripts/stamp.sh $@ $(FLOW_RTL) designs/$(LEVEL).json flow/synth.tcl $(call flow_hook,synth) $(FLOW_SYNTH_INPUTS) $(FLOW_SETTINGS) -- "$(FLOW_YOSYS_VERSION)"
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/stamps/synth
 	$(call flow_stage,synth,RTL_FILES="$(FLOW_RTL)" $(YOSYS) -c flow/synth.tcl)

@@ -14,8 +14,3 @@ if {[file exists $bank_gds]} {
 # KLayout reads a relative LEF path from the DEF's folder, and without the
 # bank's abstract the mirrored banks land off their places in the GDS.
 set macro_lefs [lmap lef $macro_lefs {file normalize $lef}]
-
-# Flip-flops of the scoreboard's arrays, named after the RTL's elements
-# (flow/rjd_top/register_names.tcl) before the final database is written
-source flow/rjd_top/register_names.tcl
-puts "finish: [rename_array_registers $register_arrays] flip-flops renamed after their array elements"

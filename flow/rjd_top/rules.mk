@@ -51,5 +51,5 @@ FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS)
 # as it is now.
 FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_def.tcl $(wildcard build/rjd_bank/views/rjd_bank.lef)
 
-# The finish hook names the scoreboard's array flip-flops after the RTL.
-FLOW_FINISH_INPUTS := flow/rjd_top/register_names.tcl
+# The synthesis hook names the scoreboard's array flip-flops after the RTL.
+FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
