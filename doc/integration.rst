@@ -217,29 +217,27 @@ Open items
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``, and again from an empty build folder in
 ``runs/fourth-pass.rst`` with the same figures). The top as ``make``
-builds it now, on the bank's final views from the start, is described in
-``runs/fourth-pass.rst``; its sign-off is open on:
+builds it now is described in ``runs/fifth-pass.rst``; its sign-off fails
+or is open on:
 
+- one slew pin: the through-bus net ``bus_data[492]`` reaches
+  ``place16780/A`` with a 327.3 ps edge at SS against 320, pending until a
+  slew ECO on the routed database buffers it;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
-  (``check-targets``' ``sram-landings`` stands in);
-- equiv on the registers of the scoreboard's ``commit_count`` and
-  ``request_engine`` arrays, pending: the finish stage names their
-  flip-flops after the RTL's elements, the synthesized netlist keeps the
-  wide memory words' names, and element 1 meets word 1 by name. The rtl
-  check proves every next state and output of the final netlist equal to
-  the RTL.
+  (``check-targets``' ``sram-landings`` stands in).
 
-Flat timing on that top meets setup and hold across both levels (at least
-27.9 ps of hold margin on every path across the bank boundary), and the
-bank clock residual is within its 20 ps at SS and FF in both modes (-4.3
-to +18.6 ps in the functional mode). Three BUFx12f on the east bank
-branches are RVT, set by the post-route clock balance; the top's netlist
-holds 17 RVT cells in all (those three and 14 BUFx2 on hold paths), so an
-integrator's timing session needs the kit's RVT Liberty besides LVT and
-SLVT.
+equiv and rtl pass: synthesis names 201 flip-flops of the scoreboard's
+``limit``, ``commit_count`` and ``request_engine`` arrays after their RTL
+elements (``commit_count[16][0]_reg``, not the wide memory words that Yosys
+makes of them), so the synthesized netlist in the hand-off, the final
+netlist and the RTL carry the same register names.
 
-The final top netlist names 201 flip-flops of the scoreboard's ``limit``,
-``commit_count`` and ``request_engine`` arrays after their RTL elements;
-the synthesized netlist keeps synthesis's word names (``limit[0][0..8]``).
-Sign-off's equiv check, which pairs the two netlists' registers by name,
-passed on the third pass's top and fails on the fourth pass's (see above).
+Flat timing on that top meets setup and hold in the functional mode, with
+the bank clock residual within its 20 ps at SS and FF (-15.9 to +17.7 ps).
+In the shift mode it finds hold 3.4 ps short at FF on three input paths
+into the read ports' ``held_addr`` registers, which sign-off finds met, and
+a residual of +22.0 ps at ``g_bank[1]`` at FF. The bank branch's root
+buffer and two east branch buffers are RVT, set by the post-route clock
+balance; the top's netlist holds 7 RVT cells in all (those three and four
+BUFx2 on hold paths), so an integrator's timing session needs the kit's
+RVT Liberty besides LVT and SLVT.

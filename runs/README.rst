@@ -81,4 +81,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-22  rjd_top     post-route (9)       -0.7 ps     -0.7 ps    +0.1 ps    n/a         0         n/a    7,033       fourth-pass.rst
 12-22  rjd_top     full sign-off, OPEN  +0.1 ps     0          +0.1 ps    n/a         1138      50198  7,033       fourth-pass.rst
 12-22  both        flat timing (8)      +2.5 ps     0          +0.1 ps    n/a         n/a       n/a    n/a         fourth-pass.rst
+12-22  rjd_top     synthesis, names     n/a         n/a        n/a        n/a         n/a       36078  n/a         fifth-pass.rst
+12-22  rjd_top     route (5)            -73.8 ps    -147.3 ps  -2.1 ps    n/a         0         n/a    6,973       fifth-pass.rst
+12-22  rjd_bank    make signoff, clone  +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       fifth-pass.rst
+12-23  rjd_top     post-route (10)      +6.7 ps     0          +0.4 ps    n/a         0         n/a    7,014       fifth-pass.rst
+12-23  rjd_top     full sign-off, FAIL  +24.5 ps    0          +0.4 ps    n/a         1138      49989  7,014       fifth-pass.rst
+12-23  both        flat timing (9)      +10.0 ps    0          -3.4 ps    n/a         n/a       n/a    n/a         fifth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -101,6 +101,24 @@ clocks, IR (1.51%), power (131.1 mW) and the gate-level runs. Two checks are
 open, each on its pending row: equiv, and DRC M4.W.3 (tried again,
 unchanged). **The top is not signed off.**
 
+A fifth pass fixes equiv at its source (runs/fifth-pass.rst): the top's
+synthesis now names those flip-flops after the RTL's elements
+(`flow/rjd_top/register_names.tcl`), so the synthesized and final netlists
+carry the same names, and the finish stage renames nothing. A new name
+moves a cell in OpenROAD's name-sorted order of instances, so the top was
+rebuilt from synthesis (about 2 h 40 min of stages). Its full sign-off run
+(`signoff run signoff/rjd_top.toml -j 8 --record`) passes equiv and rtl,
+slack (setup +24.5 ps at SS, hold +0.4 ps at FF, both modes), clocks (port
+skew 39.4 ps), IR (1.51%), power (131.1 mW), LVS and the gate-level runs,
+27 checks in all, and is **SIGNOFF FAIL** on one slew pin: the through-bus
+net `bus_data[492]` reaches its far load with a 327.3 ps edge at SS against
+320. The ECO judged that net under the limit before its routing stage
+routed every net again, and the post-route stage can change only Vt. The
+item is now pending, and its fix is a slew ECO on the routed database. On
+this top, flat timing passes 29 of its 32 checks: shift-mode hold misses by
+up to 3.4 ps at FF on three input paths that sign-off finds met, and the
+shift-mode bank residual reaches +22.0 ps at FF.
+
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
 ![Routed bank partition after the third pass's ECO, signed off: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge (finish stage's picture)](doc/images/rjd_bank_routed.png)
@@ -112,13 +130,13 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | OPEN. Fourth pass, top built by make on the bank's final views: 27 checks pass; equiv (renamed scoreboard registers) and drc (tool: row M4.W.3) open on their pending rows. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fourth-pass.rst; runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | FAIL. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fourth-pass.rst |
-| Flat timing, both levels, SS and FF | met | fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/fourth-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | met, fourth pass: -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD at the stated bump array (fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
-| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (fourth and third pass; 130.9 mW on the second) | sign-off power |
+| Top setup at SS, hold at FF, extracted | >= 0 | fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | fifth pass: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD at the stated bump array (fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
 | Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
 | LVS (metal traced to the cells' pins) | clean | bank pass; top pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
@@ -128,13 +146,13 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.9% of the core beside the banks (fourth pass; 14.8% on the third) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.8% of the core beside the banks (fifth pass; 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.4% (fourth pass, 214 of 50,198; 17 more cells are RVT: three bank clock buffers and 14 hold-path buffers) | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), fourth pass, as on the third | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), fourth pass, as on the third | `make LEVEL=... check-reset` |
-| Detailed route | no violation | fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (fifth pass, 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), fifth pass, as on the fourth and third | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), fifth pass, as on the fourth and third | `make LEVEL=... check-reset` |
+| Detailed route | no violation | fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. On the fourth pass it ran from an empty
@@ -156,9 +174,17 @@ sign-off draws a kit macro's pins only at the level that places it, so the
 same landings pass at the bank's level. Our `check-targets` stands in with
 the `sram-landings` check, which finds every landing over an SRAM (1,314 in
 the bank) on an SRAM supply pin of its own net. The second is the top's
-equiv check on the registers of three scoreboard arrays, whose names the
-finish stage changes after synthesis (see above). The rtl check proves the
-same final netlist's next states and outputs equal to the RTL.
+slew pin on `bus_data[492]` (327.3 ps against 320 at SS, fifth pass), which
+needs a slew ECO on the routed database. The equiv item of the fourth pass
+is fixed and its row removed.
+
+The fifth pass also found that the flow does not repeat exactly at a fixed
+thread count: a second build of the bank from the same commit placed two
+scan flops with their orientations swapped after `optimize_mirroring`, and
+everything after differed (both builds sign off PASS; runs/fifth-pass.rst).
+A `make signoff` from a clean checkout, started to measure its wall time,
+was stopped when it and the main build together ran the machine out of
+memory, so that wall time is still not measured.
 
 The project's own checks cover what sign-off does not measure: scan shift,
 four-state reset simulation, flat timing, the floorplan targets and the SRAM
