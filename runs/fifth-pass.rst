@@ -107,8 +107,12 @@ at a margin of 25%, put one BUFx12f (``wire1``) on ``bus_data[492]``; the
 two nets on its pins lost their wires and were routed again incrementally.
 Its filler placement first stopped with DPL-0050 (no filler for the RVT
 rows of the post-route stage's RVT cells) until the RVT fillers were named
-too. The detailed route was still running (414 markers in its first
-passes) when this record was written.
+too. Its detailed route did not converge: 414 markers after its first
+pass and 374 after the second and third (13 minutes for the first
+optimization pass, 28 GB), and it was stopped after about 70 minutes. As on
+the third pass, an incremental detailed route of the top leaves markers
+on nets that it did not change; the stage may need the top's full reroute
+(about an hour), or the markers need reading first.
 
 Flat timing and checks
 ----------------------
