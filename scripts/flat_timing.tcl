@@ -120,7 +120,68 @@ if {$::env(TOP_SPEF) eq ""} {
 # The top SDC alone, with its own port budgets. The tree is built, so the
 # budgets take their reference register from the propagated clocks.
 set clock_tree_built 1
+
+# Two changes that the flat netlist needs, both in force only while the SDC
+# is read, are made by wrapping two timer commands that the SDC's own code
+# calls:
+# - Port budget reference. The SDC counts the port budgets from the register
+#   nearest the mean clock arrival of the layout's registers. At the top's
+#   sign-off the banks are macros, whose registers that search leaves out;
+#   here their flops are in the netlist. On the fifth pass the search took a
+#   bank flop here, whose early arrival at FF in the shift mode was 4.7 ps
+#   before that of sign-off's reference, and three input paths that sign-off
+#   finds met failed hold here. The search is given the top's registers alone.
+# - Scan enable in the shift mode. An ICG whose SE is held at 1 passes no
+#   rising edge in OpenSTA, which left 26,920 flops behind the clock gates
+#   without a clock here (fifth pass); in silicon the gate is open then. The
+#   case analysis that the SDC puts on scan_en goes to the SE pins of the scan
+#   flops instead, so that each of them still takes its scan input, while the
+#   clock gates' SE inputs are left free and pass the clock.
+proc in_bank {name} {
+    foreach bank $::banks {
+        if {[string first $bank/ $name] == 0} {
+            return 1
+        }
+    }
+    return 0
+}
+set scan_en_pins {}
+if {$mode eq "shift"} {
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        lappend scan_en_pins {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+    }
+}
+set scan_en_moved 0
+rename ::sta::find_register_clk_pins ::flat_find_register_clk_pins
+proc ::sta::find_register_clk_pins {args} {
+    return [lmap pin [::flat_find_register_clk_pins {*}$args] {
+        if {[in_bank [get_full_name $pin]]} continue
+        set pin
+    }]
+}
+rename ::sta::set_case_analysis_cmd ::flat_set_case_analysis_cmd
+proc ::sta::set_case_analysis_cmd {pin value} {
+    if {[llength $::scan_en_pins] && [get_full_name $pin] eq "scan_en"} {
+        foreach se $::scan_en_pins {
+            ::flat_set_case_analysis_cmd $se $value
+        }
+        set ::scan_en_moved 1
+    } else {
+        ::flat_set_case_analysis_cmd $pin $value
+    }
+}
 read_sdc constraints/rjd_top_$mode.sdc
+rename ::sta::find_register_clk_pins {}
+rename ::flat_find_register_clk_pins ::sta::find_register_clk_pins
+rename ::sta::set_case_analysis_cmd {}
+rename ::flat_set_case_analysis_cmd ::sta::set_case_analysis_cmd
+if {$mode eq "shift"} {
+    if {!$scan_en_moved} {
+        result FAIL constraints "the shift SDC put no case analysis on scan_en"
+    } else {
+        result PASS constraints "scan_en's case analysis on the SE pins of [llength $scan_en_pins] scan flops"
+    }
+}
 set_propagated_clock [all_clocks]
 
 # Scan data in the functional mode
@@ -338,8 +399,8 @@ if {![dict exists $arrivals "top clk"]} {
 }
 
 # Port budget reference
-# In a flat session the SDC picks its reference register among the banks'
-# flops and SRAMs too, so its offset from the mean of the top's own flops of
+# The SDC picked its reference register among the top's registers alone (see
+# the constraints above); its offset from the mean of the top's own flops of
 # that clock is shown.
 set reference_lines {}
 foreach key [lsort [array names ::clock_arrival::chosen]] {
