@@ -143,14 +143,16 @@ $(FLOW_BUILD)/stamps/eco_route: $(FLOW_BUILD)/eco_placed.odb flow-force
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/stamps/eco_route
 	$(call flow_stage,eco_route,$(FLOW_OPENROAD_RUN) flow/eco_route.tcl)
 
-# Vt swaps on the ECO's extraction
+# Vt swaps on the ECO's extraction, then the level's own ECO on the result
+# where it has one (FLOW_POSTROUTE_ECO, its scripts in FLOW_POSTROUTE_INPUTS)
 $(FLOW_BUILD)/stamps/postroute: $(FLOW_BUILD)/eco.odb flow-force
 	@scripts/stamp.sh $@ $< flow/postroute.tcl flow/postroute_apply.tcl flow/load.tcl \
-	    $(call flow_hook,postroute) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
+	    $(call flow_hook,postroute) $(FLOW_POSTROUTE_INPUTS) $(FLOW_SDC) $(FLOW_SETTINGS) $(FLOW_STAMP_SETTINGS)
 
 $(FLOW_BUILD)/postroute.odb: $(FLOW_BUILD)/stamps/postroute
 	$(call flow_stage,postroute,$(FLOW_OPENROAD_RUN) flow/postroute.tcl)
 	$(call flow_stage,postroute_apply,$(FLOW_OPENROAD_RUN) flow/postroute_apply.tcl)
+	$(FLOW_POSTROUTE_ECO)
 
 # Final database, DEF, netlist and SPEF
 $(FLOW_BUILD)/stamps/finish: $(FLOW_BUILD)/postroute.odb flow-force

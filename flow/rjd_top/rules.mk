@@ -53,3 +53,8 @@ FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_def.tcl $(wildcard build/rjd_bank/view
 
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
+
+# Slew ECO on the post-route database: buffers each signal net still over the
+# slew limit and routes only those nets again.
+FLOW_POSTROUTE_INPUTS := flow/rjd_top/slew_eco.tcl
+FLOW_POSTROUTE_ECO = $(call flow_stage,slew_eco,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco.tcl)

@@ -1,0 +1,258 @@
+# Top slew ECO on the post-route database
+# The ECO stage repairs slew on the routing stage's extraction, and the top's
+# ECO routing then routes every net again from a new global route (see
+# flow/rjd_top/eco_route_input.tcl). On the fifth pass that new route gave the
+# through-bus net bus_data[492] a longer path than before: its far load read
+# 327.3 ps at SS against the 320 ps limit, where the routing stage's wires had
+# kept it under 272 ps. The post-route stage can only change Vt. This stage
+# therefore takes each signal net that has a pin over the slew limit, or
+# within 20 ps of it, on the post-route extraction, buffers it or sizes its
+# driver up, and places the changed cells; every other cell stays where it
+# is. The nets on the changed cells' pins get new global-route guides, and
+# every net is then routed again from its guides, as the top's ECO routing
+# does. With no pin that near the limit the database is left as it is.
+#
+# An incremental detailed route, which keeps the other nets' wires, did not
+# converge on this top: a trial that placed all the fill again ended its first
+# pass with 414 markers and its third with 374, and a run of this stage with
+# the fill placed again only around the new buffer had 228 markers 60% into
+# its first pass, on nets that it had not touched (sixth pass). Since every
+# net is routed again, the fill is taken out and placed again in full, as in
+# the ECO stage; freeing room only around each changed cell left five
+# buffers without a legal place (DPL-0036) where the repair had put them over
+# a bank.
+
+set corners {SS FF}
+source flow/load.tcl
+read_db $build/postroute.odb
+source $kit/setRC.tcl
+set_wire_rc -clock -layer $clock_layer
+set_routing_layers -signal $bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set reports $build/reports
+set block [ord::get_db_block]
+
+# The fill goes out before any estimate (the estimator stops with EST-0104
+# on fill taken out later); it is placed again after the repair.
+remove_fillers
+
+# Placement estimates first, then the post-route extraction over them: the
+# Vt swaps of the post-route stage change no wire, so the ECO routing's
+# extraction (written by the post-route stage) times every net it has.
+estimate_parasitics -placement
+foreach corner $corners {
+    read_spef -corner $corner $build/eco.spef
+}
+set clock_tree_built 1
+read_constraints
+
+# Fill, in the post-route stage's RVT too: its clock and hold buffers may be
+# RVT, and the filler beside them must be (DPL-0050 otherwise).
+set eco_fill $fill_cells
+foreach cell $fill_cells {
+    if {[string match *_ASAP7_75t_[lindex $place_flavours 0] $cell]} {
+        lappend eco_fill [regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_$clock_slow_flavour]
+    }
+}
+
+# Nets near the limit
+# Routing every net again from its guides moves a net's edge by up to about
+# 12 ps: on the sixth pass's first run of this stage, net19095 went from
+# 315.5 ps on the ECO routing's extraction to 326.0 ps at SS, and net18839
+# from 302.1 to 313.9 ps. So each signal net with a pin within 20 ps of the
+# limit on the extraction is repaired too, not only those over it. The
+# session's limit on every pin is lowered by that much (a design-wide max
+# transition, in this session alone, which can only tighten the Liberty's
+# 320 ps), and the banks' pins, which have their own limits in the bank's
+# views, are left out.
+set slew_limit 320.0
+set near_limit 20.0
+set_max_transition [expr {$slew_limit - $near_limit}] [current_design]
+
+# Signal nets with a pin of a standard cell over the session's limit, from
+# the violators' report
+proc slew_violating_nets {file} {
+    report_check_types -max_slew -violators > $file
+    set nets [dict create]
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
+            && ![catch {get_pins $name} pin]} {
+            if {[get_property [get_cells -of_objects $pin] is_macro]} {
+                continue
+            }
+            set net [get_nets -of_objects $pin]
+            if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+                dict set nets [get_full_name $net] $net
+            }
+        }
+    }
+    close $report
+    return $nets
+}
+
+# Standard-cell pins over the limit itself, from the same report
+proc pins_over_limit {file} {
+    set count 0
+    set report [open $file]
+    foreach line [split [read $report] \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]
+            && $slew > $::slew_limit && ![catch {get_pins $name} pin]
+            && ![get_property [get_cells -of_objects $pin] is_macro]} {
+            incr count
+        }
+    }
+    close $report
+    return $count
+}
+
+proc summary_line {label} {
+    set file $::reports/slew_eco_$label.txt
+    set near [dict size [slew_violating_nets $file]]
+    return [format "%-8s setup SS %7.1f ps  hold FF %6.1f ps  hold SS %6.1f ps  pins over %.0f ps %d  nets within %.0f ps %d" \
+        $label [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner FF] \
+        [sta::worst_slack -min -corner SS] $::slew_limit [pins_over_limit $file] $::near_limit $near]
+}
+
+set output [open $reports/slew_eco.txt w]
+puts $output "Top slew ECO on the post-route database"
+puts $output [summary_line before]
+set nets [slew_violating_nets $reports/slew_eco_before.txt]
+puts $output "signal nets with a pin within $near_limit ps of the slew limit or over it: [dict size $nets] [dict keys $nets]"
+if {![dict size $nets]} {
+    puts $output "nothing to repair; the database is left as it is"
+    close $output
+    puts "slew_eco: no signal net near the slew limit"
+    exit
+}
+
+# Cells as they stand, to find what the repair adds or resizes
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc changed_insts {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            lappend changed $inst
+        }
+    }
+    return $changed
+}
+
+dict for {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Each net is repaired on its placement estimate, with a margin that rises
+# until the repair changes a cell (buffers or a new size for the driver).
+set max_length [rsz::check_max_wire_length 0 false]
+proc cell_state {net} {
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    return [list [llength [[ord::get_db_block] getInsts]] \
+        [lmap pin $drivers {get_property [get_cells -of_objects $pin] ref_name}]]
+}
+est::set_parasitics_src placement
+dict for {name net} $nets {
+    set repaired 0
+    foreach margin {25 40 55 70} {
+        set state [cell_state $net]
+        rsz::repair_net_cmd $net $max_length $margin 0
+        if {[cell_state $net] ne $state} {
+            set repaired $margin
+            break
+        }
+    }
+    puts $output "repair of $name: [expr {$repaired ? "changed at a margin of $repaired%" : "unchanged at every margin"}]"
+}
+puts $output [summary_line repaired]
+set changed [changed_insts $before]
+if {![llength $changed]} {
+    close $output
+    error "slew_eco: the repair changed no cell"
+}
+
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+set dbu [$block getDbUnitsPerMicron]
+set changed [changed_insts $before]
+foreach inst $changed {
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set location [format "(%.3f, %.3f) um" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[dict exists $before $name]} {
+        puts $output "changed $name [lindex [dict get $before $name] 0] -> [[$inst getMaster] getName] at $location"
+    } else {
+        puts $output "added   $name [[$inst getMaster] getName] at $location"
+    }
+}
+filler_placement $eco_fill
+check_placement -verbose
+# The ECO's routing read its database from DEF, which keeps no global
+# connection rules, so the supply pins of the new cells are connected here.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# New guides for the nets on a changed cell's pins, then every signal and
+# clock net loses its wires and is routed again from its guides.
+set renets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set renets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $renets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts $output "nets with new guides: [dict size $renets] [dict keys $renets]"
+global_route -end_incremental -allow_congestion
+set wires 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts $output "every net routed again from its guides ($wires more nets lost their wires)"
+
+detailed_route -output_drc $reports/slew_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $reports/slew_eco_antennas.txt
+puts $output "detailed route violations: $violations"
+
+# The result on its own extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build/slew_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build/slew_eco.spef
+}
+set clock_tree_built 1
+read_constraints
+puts $output [summary_line routed]
+report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_after.txt
+close $output
+puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations"
+if {$violations > 0} {
+    error "slew_eco: the detailed route left $violations violations"
+}
+write_db $build/postroute.odb
