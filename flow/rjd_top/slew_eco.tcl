@@ -238,6 +238,16 @@ detailed_route -output_drc $reports/slew_eco_drc.rpt -drc_report_iter_step 5 -ve
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $reports/slew_eco_antennas.txt
 puts $output "detailed route violations: $violations"
+if {$violations > 0} {
+    close $output
+    error "slew_eco: the detailed route left $violations violations"
+}
+
+# The database is written before the extraction, which drops the router's
+# patches from it (as the finish stage says): on the sixth pass a database
+# written after it had none of the 80,032 patches in its DEF, and sign-off's
+# LVS found 10 of its M2 shapes missing from the GDS.
+write_db $build/postroute.odb
 
 # The result on its own extraction
 define_process_corner -ext_model_index 0 X
@@ -252,7 +262,3 @@ puts $output [summary_line routed]
 report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_after.txt
 close $output
 puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations"
-if {$violations > 0} {
-    error "slew_eco: the detailed route left $violations violations"
-}
-write_db $build/postroute.odb
