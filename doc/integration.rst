@@ -217,12 +217,15 @@ Open items
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``, and again from an empty build folder in
 ``runs/fourth-pass.rst`` with the same figures). The top as ``make``
-builds it now is described in ``runs/fifth-pass.rst``; its sign-off fails
-or is open on:
+builds it now is described in ``runs/sixth-pass.rst``. Its last sign-off
+run met the slew limit, setup (+24.8 ps at SS) and hold (+0.8 ps at FF) in
+both modes, and failed on:
 
-- one slew pin: the through-bus net ``bus_data[492]`` reaches
-  ``place16780/A`` with a 327.3 ps edge at SS against 320, pending until a
-  slew ECO on the routed database buffers it;
+- routing, DRC and LVS on metal missing from the database: the top's slew
+  ECO stage wrote its database after extracting it, and the extraction drops
+  the router's patches (min-area and via-enclosure metal). The stage now
+  writes the database first; the top is to be built and signed off again,
+  and the 25 rows in ``signoff/pending`` go then;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 
@@ -232,12 +235,12 @@ elements (``commit_count[16][0]_reg``, not the wide memory words that Yosys
 makes of them), so the synthesized netlist in the hand-off, the final
 netlist and the RTL carry the same register names.
 
-Flat timing on that top meets setup and hold in the functional mode, with
-the bank clock residual within its 20 ps at SS and FF (-15.9 to +17.7 ps).
-In the shift mode it finds hold 3.4 ps short at FF on three input paths
-into the read ports' ``held_addr`` registers, which sign-off finds met, and
-a residual of +22.0 ps at ``g_bank[1]`` at FF. The bank branch's root
-buffer and two east branch buffers are RVT, set by the post-route clock
+Flat timing on that top meets setup and hold in both modes (setup
++10.0 ps at SS, hold +0.8 ps at FF), with the bank clock residual within its
+20 ps (-1.8 to +2.4 ps at SS, +3.9 to +16.4 ps at FF). It reads the top SDC
+as the top's sign-off does: the port budgets count from the top's own
+registers, and in the shift mode the clock gates pass the clock. The bank
+branch's root buffer and two east branch buffers are RVT, set by the post-route clock
 balance; the top's netlist holds 7 RVT cells in all (those three and four
 BUFx2 on hold paths), so an integrator's timing session needs the kit's
 RVT Liberty besides LVT and SLVT.

@@ -87,4 +87,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-23  rjd_top     post-route (10)      +6.7 ps     0          +0.4 ps    n/a         0         n/a    7,014       fifth-pass.rst
 12-23  rjd_top     full sign-off, FAIL  +24.5 ps    0          +0.4 ps    n/a         1138      49989  7,014       fifth-pass.rst
 12-23  both        flat timing (9)      +10.0 ps    0          -3.4 ps    n/a         n/a       n/a    n/a         fifth-pass.rst
+12-23  both        flat timing (10)     +10.0 ps    0          +0.4 ps    n/a         n/a       n/a    n/a         sixth-pass.rst
+12-23  rjd_top     slew ECO (1), stop   n/a         n/a        n/a        n/a         228       n/a    n/a         sixth-pass.rst
+12-23  rjd_top     slew ECO (2)         +9.1 ps     0          +1.3 ps    n/a         0         n/a    n/a         sixth-pass.rst
+12-23  rjd_top     slew ECO (4)         +8.2 ps     0          +0.8 ps    n/a         0         50031  7,024       sixth-pass.rst
+12-23  both        flat timing (11)     +10.0 ps    0          +0.8 ps    n/a         n/a       n/a    n/a         sixth-pass.rst
+12-23  rjd_top     full sign-off, FAIL  +24.8 ps    0          +0.8 ps    n/a         36,868    50031  7,024       sixth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

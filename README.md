@@ -10,7 +10,104 @@ transmit-path bus crosses the block through two pipeline stages.
 
 ![Placed top level: eight bank partitions in two rows, the centre spine and the band between the rows](doc/images/rjd_top_place.png)
 
-The design is **not signed off**. The first full pass took both levels
+**Status: not signed off.** The bank partition is signed off (SIGNOFF
+PASS, third and fourth pass). The top is SIGNOFF FAIL on its sixth pass
+(runs/sixth-pass.rst, `signoff run signoff/rjd_top.toml -j 8 --record`):
+26 checks pass, among them electrical (no slew pin over the limit, for the
+first time on this layout), slack (setup +24.8 ps at SS, hold +0.8 ps at FF,
+both modes), equiv, rtl, clocks (port skew 39.7 ps), IR (1.51%), power
+(131.1 mW) and the 24 gate-level runs. routing, drc and lvs fail, all from
+one fault of the new slew ECO stage: it wrote the top's database after
+extracting it, and the extraction drops the router's patches (min-area and
+via-enclosure metal). That stage is fixed (it now writes the database
+first), and each failing item is a row in `signoff/pending` until the top's
+post-route stages have run again and the top is signed off again. DRC rule
+M4.W.3 over the SRAMs stays a `tool:` row. Flat timing across both levels
+passes all 34 of its checks, and the project's own checks pass.
+
+![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
+
+![Routed bank partition after the third pass's ECO, signed off: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge (finish stage's picture)](doc/images/rjd_bank_routed.png)
+
+## Targets and results
+
+Each figure names the run that made it; the records are in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | FAIL. Sixth pass, after the slew ECO stage: 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | sixth pass: setup +24.8 ps at SS, hold +0.8 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | sixth pass: met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (sixth, fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (sixth, fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, sixth pass: 0 router markers, but sign-off's routing and DRC checks find 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (pending, fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top, sixth pass: fail, 10 M2 shapes of the database missing from the GDS (the same fault, pending); top pass on the fifth and fourth pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
+| Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
+| Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
+| Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
+| Coverage, lines and branches | 90% | top 100% and 294 of 295, bank 100% and 100% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
+| Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
+| Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.9% of the core beside the banks (sixth pass; 14.8% on the fifth, 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
+| Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
+| Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), sixth pass, as on the fifth, fourth and third | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), sixth pass, as on the fifth, fourth and third | `make LEVEL=... check-reset` |
+| Detailed route | no violation | sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+
+`make signoff` builds both levels from a clean checkout to GDS and runs the
+sign-off and the project's checks. On the fourth pass it ran from an empty
+build folder at 8 threads (runs/fourth-pass.rst): the bank to its views in
+1 h 20 min, its sign-off (PASS) and checks in 5 min, the top to its routed
+database in 1 h 13 min. Its run then stopped at 18:26, after 2 h 43 min
+(9,801 s), in the top's ECO (incremental global route, GRT-0232). With the ECO
+changed, the top's stages from the ECO on were run again by `make
+LEVEL=rjd_top gds` (1 h 8 min), and then the top's sign-off, checks and
+flat timing. Both levels were therefore built by make from an empty folder,
+but not by one uninterrupted run of `make signoff`: that run stopped at the top's
+ECO, and the stages after it ran from a second command. By these stage
+times one run takes about four and a half hours on this machine.
+With the sixth pass's slew ECO stage (about 70 minutes at the top) the
+stage times add up to about six hours (bank 1 h 20 min with its sign-off
+and checks, top 3 h 45 min, top sign-off 35 min, flat timing and checks
+8 min); that is a sum of stage times, not a measured run.
+
+The pending items of the top are listed in `signoff/pending`. One has a
+`tool:` reason: the top's DRC finds the rule M4.W.3 broken 1,138 times, all
+over the SRAMs inside the banks. These are the bank's M4 via landings on the
+SRAMs' supply rails. The SRAM has no layout, and sign-off draws a kit
+macro's pins only at the level that places it, so the same landings pass at
+the bank's level. Our `check-targets` stands in with the `sram-landings`
+check, which finds every landing over an SRAM (1,314 in the bank) on an
+SRAM supply pin of its own net. The other 25 rows are the sixth pass's
+routing, DRC and LVS items that failed on metal missing from the top's
+database after the slew ECO stage's extraction; the stage is fixed and the
+rows go once the top is built and signed off again. The fifth pass's slew
+pin is mended and its rows removed.
+
+The fifth pass also found that the flow does not repeat exactly at a fixed
+thread count: a second build of the bank from the same commit placed two
+scan flops with their orientations swapped after `optimize_mirroring`, and
+everything after differed (both builds sign off PASS; runs/fifth-pass.rst).
+A `make signoff` from a clean checkout, started to measure its wall time,
+was stopped when it and the main build together ran the machine out of
+memory, so that wall time is still not measured.
+
+The project's own checks cover what sign-off does not measure: scan shift,
+four-state reset simulation, flat timing, the floorplan targets and the SRAM
+landings. `make formal` proves the two mutants that survive the benches
+equivalent under legal stimulus (runs/mutants.rst).
+
+## Pass history
+
+Each pass's record is in `runs/`; newest last.
+
+The first full pass took both levels
 through scan, clock trees, routing, a post-route ECO and GDS at full size, and
 ran the full sign-off at each level. On that pass the bank partition was
 OPEN, with one slew pin left on its pending list, and the top failed, with
@@ -119,77 +216,21 @@ this top, flat timing passes 29 of its 32 checks: shift-mode hold misses by
 up to 3.4 ps at FF on three input paths that sign-off finds met, and the
 shift-mode bank residual reaches +22.0 ps at FF.
 
-![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
-![Routed bank partition after the third pass's ECO, signed off: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge (finish stage's picture)](doc/images/rjd_bank_routed.png)
-
-## Targets and results
-
-Each figure names the run that made it; the records are in `runs/`.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | FAIL. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
-| Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Flat timing, both levels, SS and FF | met | fifth pass: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD at the stated bump array (fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
-| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass; top pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
-| Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
-| Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
-| Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
-| Coverage, lines and branches | 90% | top 100% and 294 of 295, bank 100% and 100% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
-| Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
-| Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.8% of the core beside the banks (fifth pass; 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
-| Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
-| Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (fifth pass, 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), fifth pass, as on the fourth and third | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), fifth pass, as on the fourth and third | `make LEVEL=... check-reset` |
-| Detailed route | no violation | fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
-
-`make signoff` builds both levels from a clean checkout to GDS and runs the
-sign-off and the project's checks. On the fourth pass it ran from an empty
-build folder at 8 threads (runs/fourth-pass.rst): the bank to its views in
-1 h 20 min, its sign-off (PASS) and checks in 5 min, the top to its routed
-database in 1 h 13 min. Its run then stopped at 18:26, after 2 h 43 min
-(9,801 s), in the top's ECO (incremental global route, GRT-0232). With the ECO
-changed, the top's stages from the ECO on were run again by `make
-LEVEL=rjd_top gds` (1 h 8 min), and then the top's sign-off, checks and
-flat timing. Both levels were therefore built by make from an empty folder,
-but not by one uninterrupted run of `make signoff`: that run stopped at the top's
-ECO, and the stages after it ran from a second command. By these stage
-times one run takes about four and a half hours on this machine.
-
-Two items are pending. The first has a `tool:` reason: the top's DRC finds the rule
-M4.W.3 broken 1,138 times, all over the SRAMs inside the banks. These are the
-bank's M4 via landings on the SRAMs' supply rails. The SRAM has no layout, and
-sign-off draws a kit macro's pins only at the level that places it, so the
-same landings pass at the bank's level. Our `check-targets` stands in with
-the `sram-landings` check, which finds every landing over an SRAM (1,314 in
-the bank) on an SRAM supply pin of its own net. The second is the top's
-slew pin on `bus_data[492]` (327.3 ps against 320 at SS, fifth pass), which
-needs a slew ECO on the routed database. The equiv item of the fourth pass
-is fixed and its row removed.
-
-The fifth pass also found that the flow does not repeat exactly at a fixed
-thread count: a second build of the bank from the same commit placed two
-scan flops with their orientations swapped after `optimize_mirroring`, and
-everything after differed (both builds sign off PASS; runs/fifth-pass.rst).
-A `make signoff` from a clean checkout, started to measure its wall time,
-was stopped when it and the main build together ran the machine out of
-memory, so that wall time is still not measured.
-
-The project's own checks cover what sign-off does not measure: scan shift,
-four-state reset simulation, flat timing, the floorplan targets and the SRAM
-landings. `make formal` proves the two mutants that survive the benches
-equivalent under legal stimulus (runs/mutants.rst).
+A sixth pass (runs/sixth-pass.rst) adds a slew ECO stage at the top after
+the post-route Vt swaps (`flow/rjd_top/slew_eco.tcl`): every signal net with
+a pin within 20 ps of the slew limit on the routed extraction is buffered or
+its driver sized up (29 nets, 42 buffers, 14 drivers), the fill is placed
+again and every net is routed again from its guides (0 router violations,
+63 minutes), and the top's finish stage makes any driver still over the
+limit SLVT on its footprint (one). An incremental route that kept the other
+wires did not converge on this top. Flat timing now reads the top SDC as the
+top's sign-off does: the port budgets count from the top's registers, not a
+bank flop, and in the shift mode the clock gates pass the clock (26,920
+flops had no clock there), so its shift-mode misses of the fifth pass are
+gone and all 34 checks pass. The full sign-off run found the slew limit met
+and lost routing, DRC and LVS to the stage's writing its database after the
+extraction, which drops the router's patches; that is fixed in the flow.
 
 ## Tools
 
