@@ -224,8 +224,9 @@ both modes, and failed on:
 - routing, DRC and LVS on metal missing from the database: the top's slew
   ECO stage wrote its database after extracting it, and the extraction drops
   the router's patches (min-area and via-enclosure metal). The stage now
-  writes the database first; the top is to be built and signed off again,
-  and the 25 rows in ``signoff/pending`` go then;
+  writes the database first, and on the top built again with it sign-off's
+  routing and LVS checks pass; the eight DRC rows in ``signoff/pending`` go
+  once a full sign-off run has been made on it;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 

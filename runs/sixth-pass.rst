@@ -194,18 +194,32 @@ find the missing metal. Commit 342fa88 writes the database before the
 extraction. Each failing item is a row in ``signoff/pending`` (25 rows,
 added after this run), to be taken out once the top is built again.
 
-``make LEVEL=rjd_top THREADS=8 gds`` with that fix was started from the
-post-route stage at 07:53 UTC. Its result is below if it ended before this
-record was committed.
+Top built again with the fix
+----------------------------
+
+``make LEVEL=rjd_top THREADS=8 gds`` with commit 342fa88, from the post-route
+stage (post-route 532 s, slew ECO 3,462 s, finish 121 s, GDS 10 s): the
+same repair (29 nets, 42 buffers, 14 drivers), 0 router violations after the
+router's eighth pass, the same figures on the extraction (setup +8.2 ps at
+SS, hold +0.8 ps at FF, the finish hook's one SLVT swap on ``place15996``),
+no slew pin over the limit, and 80,170 patch RECTs in the final DEF where
+the signed-off run's had none. The full sign-off has not been run on it
+yet. ``signoff run signoff/rjd_top.toml -j 8 --only routing,lvs --out
+build/signoff-patch`` (about 11 minutes) on it: every routing and LVS item
+passes, and the only failures are the 17 pending rows of those two checks,
+which sign-off now asks to remove (``nothing fails under the pending row``).
+Those rows were taken out after the run; the eight DRC rows stay until a
+full sign-off run, which this session had no time left for.
 
 Open
 ----
 
 - Top: SIGNOFF FAIL on routing, DRC and LVS, from the router patches that
   the slew ECO stage's extraction took out of the database before it was
-  written (25 pending rows). The stage is fixed in commit 342fa88; the top's
-  post-route stages, finish and GDS must run again, and the full sign-off
-  after them. DRC M4.W.3 (``tool:``) is open as before, tried again with
+  written (25 pending rows). The stage is fixed in commit 342fa88, and the
+  top built again with it passes routing and LVS (their 17 rows removed);
+  the full sign-off run on it, with the eight DRC rows, is still to be
+  made. DRC M4.W.3 (``tool:``) is open as before, tried again with
   signoff 1.6d: 1,138 markers, unchanged.
 - Hold at sign-off is met by 0.8 ps at FF.
 - The slew ECO stage buffers every net within 20 ps of the limit because

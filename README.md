@@ -20,8 +20,11 @@ both modes), equiv, rtl, clocks (port skew 39.7 ps), IR (1.51%), power
 one fault of the new slew ECO stage: it wrote the top's database after
 extracting it, and the extraction drops the router's patches (min-area and
 via-enclosure metal). That stage is fixed (it now writes the database
-first), and each failing item is a row in `signoff/pending` until the top's
-post-route stages have run again and the top is signed off again. DRC rule
+first), and each failing item is a row in `signoff/pending` until the top is
+signed off again. The top's post-route stages have been built again with
+that fix (the same repair and timing, the router's patches in the final
+DEF), and sign-off's routing and LVS checks pass on that build (their rows
+removed); the full sign-off has not yet run on it, so eight DRC rows stay. DRC rule
 M4.W.3 over the SRAMs stays a `tool:` row. Flat timing across both levels
 passes all 34 of its checks, and the project's own checks pass.
 
@@ -84,10 +87,11 @@ SRAMs' supply rails. The SRAM has no layout, and sign-off draws a kit
 macro's pins only at the level that places it, so the same landings pass at
 the bank's level. Our `check-targets` stands in with the `sram-landings`
 check, which finds every landing over an SRAM (1,314 in the bank) on an
-SRAM supply pin of its own net. The other 25 rows are the sixth pass's
-routing, DRC and LVS items that failed on metal missing from the top's
-database after the slew ECO stage's extraction; the stage is fixed and the
-rows go once the top is built and signed off again. The fifth pass's slew
+SRAM supply pin of its own net. The other eight rows are the sixth pass's
+DRC items that failed on metal missing from the top's database after the
+slew ECO stage's extraction; the stage is fixed, the routing and LVS rows of
+the same cause are gone on the rebuilt top, and these go once a full
+sign-off run has been made on it. The fifth pass's slew
 pin is mended and its rows removed.
 
 The fifth pass also found that the flow does not repeat exactly at a fixed
