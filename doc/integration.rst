@@ -218,15 +218,10 @@ The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``, and again from an empty build folder in
 ``runs/fourth-pass.rst`` with the same figures). The top as ``make``
 builds it now is described in ``runs/sixth-pass.rst``. Its last sign-off
-run met the slew limit, setup (+24.8 ps at SS) and hold (+0.8 ps at FF) in
-both modes, and failed on:
+run (sign-off of the rebuilt top) is SIGNOFF OPEN: 28 checks pass, among
+them slack (setup +24.8 ps at SS, hold +0.75 ps at FF, both modes),
+electrical, routing and LVS, and one item is open:
 
-- routing, DRC and LVS on metal missing from the database: the top's slew
-  ECO stage wrote its database after extracting it, and the extraction drops
-  the router's patches (min-area and via-enclosure metal). The stage now
-  writes the database first, and on the top built again with it sign-off's
-  routing and LVS checks pass; the eight DRC rows in ``signoff/pending`` go
-  once a full sign-off run has been made on it;
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 

@@ -95,4 +95,6 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-23  rjd_top     full sign-off, FAIL  +24.8 ps    0          +0.8 ps    n/a         36,868    50031  7,024       sixth-pass.rst
 12-23  rjd_top     slew ECO (5), fixed  +8.2 ps     0          +0.8 ps    n/a         0         50031  7,024       sixth-pass.rst
 12-23  rjd_top     routing, lvs only    n/a         n/a        n/a        n/a         n/a       50031  7,024       sixth-pass.rst
+12-23  rjd_top     full sign-off, OPEN  +24.8 ps    0          +0.75 ps   n/a         1138      50031  7,024       sixth-pass.rst
+12-23  both        flat timing (12)     +10.0 ps    0          +0.8 ps    n/a         n/a       n/a    n/a         sixth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

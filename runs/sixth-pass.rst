@@ -211,17 +211,46 @@ which sign-off now asks to remove (``nothing fails under the pending row``).
 Those rows were taken out after the run; the eight DRC rows stay until a
 full sign-off run, which this session had no time left for.
 
+Sign-off of the rebuilt top
+---------------------------
+
+The eight DRC rows of the patch fault were taken out of ``signoff/pending``
+(commit 3c25a65), leaving the ``tool:`` row M4.W.3, and ``signoff run
+signoff/rjd_top.toml -j 8 --record`` (signoff 1.6d, 2,092 s for its DRC,
+the longest check) ran on the rebuilt top in ``build/`` from 09:42 UTC on
+12-23::
+
+    SIGNOFF OPEN rjd_top (not signed off): 28 passed; open: drc
+    PASS  slack        setup +24.8 ps at SS, hold +0.75 ps at FF, both modes (33 of 33)
+    PASS  electrical   13 of 13 (no slew pin over the limit)
+    PASS  routing      6 of 6;  PASS  lvs  7 of 7;  PASS  ir  2 of 2;  PASS  power  4 of 4
+    PASS  equiv, rtl, clocks, gatesim (24 of 24), mutants, coverage, bench and the rest
+    OPEN  drc          3 of 4 items passed; rule/M4.W.3: 1138 markers [open: tool: ...]
+
+Every figure that ``--record`` writes to ``runs/signoff.csv`` is the same as
+the failed run's above (setup 0.024775 ns, hold 0.000752 ns, 131.115 mW,
+50,031 cells by the structure check, 7,023.97 um2 of cells, 1.0474 m of
+wire). The routing, LVS and DRC items that failed on the missing patches
+all pass, so the stage's fix is confirmed by sign-off. DRC M4.W.3, tried
+again with signoff 1.6d, finds the same 1,138 markers over the SRAMs; it
+stays the one pending row, with its ``tool:`` reason. The deck ran on 231 of
+the die's 1,152 windows, as sign-off samples them.
+
+Flat timing and the checks were run again on this database: ``make THREADS=4
+flat-timing FLAT_CORNERS="SS FF"`` (118 s) gave 34 of 34 checks with the same
+figures as the table above (setup +10.0 ps at SS, hold +6.8 ps at SS and
++0.8 ps at FF, residual within -16.2 to +16.4 ps), and ``make LEVEL=rjd_top
+THREADS=4 checks`` (201 s) passed: chains of 7,542, 7,550, 7,542, 7,551
+and 50 flops, 21 of 21 reset outputs, SLVT 237 of 50,031 (0.5%),
+utilization 14.9%, channels 9.936 um, 2.000:1.
+
 Open
 ----
 
-- Top: SIGNOFF FAIL on routing, DRC and LVS, from the router patches that
-  the slew ECO stage's extraction took out of the database before it was
-  written (25 pending rows). The stage is fixed in commit 342fa88, and the
-  top built again with it passes routing and LVS (their 17 rows removed);
-  the full sign-off run on it, with the eight DRC rows, is still to be
-  made. DRC M4.W.3 (``tool:``) is open as before, tried again with
-  signoff 1.6d: 1,138 markers, unchanged.
-- Hold at sign-off is met by 0.8 ps at FF.
+- Top: SIGNOFF OPEN, not PASS, on DRC M4.W.3 alone (``tool:``; tried
+  again with signoff 1.6d, 1,138 markers, unchanged); ``check-targets``'
+  ``sram-landings`` stands in.
+- Hold at sign-off is met by 0.75 ps at FF.
 - The slew ECO stage buffers every net within 20 ps of the limit because
   routing every net again moves edges by up to about 12 ps; a net outside
   that margin can still cross the limit when a driver it feeds is sized up
@@ -230,6 +259,6 @@ Open
 - The finish hook reads the slew ECO stage's extraction from
   ``slew_eco.spef``; where that stage changed nothing it reads the ECO
   routing's.
+- The bank's placement is not repeatable run to run (fifth pass).
 - ``make signoff`` has not run through in one go, and its wall time is not
-  measured (the sum of stage times is about six hours); the bank's placement
-  is not repeatable run to run (fifth pass).
+  measured (the sum of stage times is about six hours).

@@ -11,22 +11,15 @@ transmit-path bus crosses the block through two pipeline stages.
 ![Placed top level: eight bank partitions in two rows, the centre spine and the band between the rows](doc/images/rjd_top_place.png)
 
 **Status: not signed off.** The bank partition is signed off (SIGNOFF
-PASS, third and fourth pass). The top is SIGNOFF FAIL on its sixth pass
-(runs/sixth-pass.rst, `signoff run signoff/rjd_top.toml -j 8 --record`):
-26 checks pass, among them electrical (no slew pin over the limit, for the
-first time on this layout), slack (setup +24.8 ps at SS, hold +0.8 ps at FF,
-both modes), equiv, rtl, clocks (port skew 39.7 ps), IR (1.51%), power
-(131.1 mW) and the 24 gate-level runs. routing, drc and lvs fail, all from
-one fault of the new slew ECO stage: it wrote the top's database after
-extracting it, and the extraction drops the router's patches (min-area and
-via-enclosure metal). That stage is fixed (it now writes the database
-first), and each failing item is a row in `signoff/pending` until the top is
-signed off again. The top's post-route stages have been built again with
-that fix (the same repair and timing, the router's patches in the final
-DEF), and sign-off's routing and LVS checks pass on that build (their rows
-removed); the full sign-off has not yet run on it, so eight DRC rows stay. DRC rule
-M4.W.3 over the SRAMs stays a `tool:` row. Flat timing across both levels
-passes all 34 of its checks, and the project's own checks pass.
+PASS, third and fourth pass). The top is SIGNOFF OPEN on one pending item
+(runs/sixth-pass.rst, sign-off of the rebuilt top, `signoff run
+signoff/rjd_top.toml -j 8 --record`): 28 checks pass, among them slack
+(setup +24.8 ps at SS, hold +0.75 ps at FF, both modes), electrical (no
+slew pin over the limit), routing, lvs, equiv, rtl, clocks (port skew
+39.7 ps), IR (1.51%), power (131.1 mW) and the 24 gate-level runs. The one
+open item is DRC rule M4.W.3 over the SRAMs inside the banks, a `tool:` row
+in `signoff/pending` (see below). Flat timing across both levels passes all
+34 of its checks on the same database, and the project's own checks pass.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -39,15 +32,15 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | FAIL. Sixth pass, after the slew ECO stage: 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row): 28 checks pass (sixth pass, the top built again with the slew ECO stage's fix). Sixth pass, first build: FAIL, 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | sixth pass: setup +24.8 ps at SS, hold +0.8 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Flat timing, both levels, SS and FF | met | sixth pass: met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | sixth pass: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
 | Bank clock residual at the bank pins | 20 ps or less | sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (sixth, fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
 | Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (sixth, fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, sixth pass: 0 router markers, but sign-off's routing and DRC checks find 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (pending, fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass; top, sixth pass: fail, 10 M2 shapes of the database missing from the GDS (the same fault, pending); top pass on the fifth and fourth pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, sixth pass rebuilt: 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass, first build: sign-off's routing and DRC checks found 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top pass on the rebuilt sixth pass; its first build failed, 10 M2 shapes of the database missing from the GDS (the same fault, fixed); top pass on the fifth and fourth pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
@@ -87,12 +80,10 @@ SRAMs' supply rails. The SRAM has no layout, and sign-off draws a kit
 macro's pins only at the level that places it, so the same landings pass at
 the bank's level. Our `check-targets` stands in with the `sram-landings`
 check, which finds every landing over an SRAM (1,314 in the bank) on an
-SRAM supply pin of its own net. The other eight rows are the sixth pass's
-DRC items that failed on metal missing from the top's database after the
-slew ECO stage's extraction; the stage is fixed, the routing and LVS rows of
-the same cause are gone on the rebuilt top, and these go once a full
-sign-off run has been made on it. The fifth pass's slew
-pin is mended and its rows removed.
+SRAM supply pin of its own net. It is the only row: the sixth pass's 25
+routing, DRC and LVS rows, from metal missing from the top's first slew-ECO
+database, all pass on the rebuilt top and were removed, and the fifth
+pass's slew pin is mended and its rows removed.
 
 The fifth pass also found that the flow does not repeat exactly at a fixed
 thread count: a second build of the bank from the same commit placed two
@@ -235,6 +226,9 @@ flops had no clock there), so its shift-mode misses of the fifth pass are
 gone and all 34 checks pass. The full sign-off run found the slew limit met
 and lost routing, DRC and LVS to the stage's writing its database after the
 extraction, which drops the router's patches; that is fixed in the flow.
+On the top built again with the fix, the full sign-off is OPEN on DRC
+M4.W.3 alone, with every other check passing and the same timing, power and
+IR figures.
 
 ## Tools
 
