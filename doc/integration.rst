@@ -225,6 +225,12 @@ electrical, routing and LVS, and one item is open:
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 
+That top is not reproduced by ``make signoff`` from a clean checkout: such
+a run (commit 3c25a65) built a bank that signs off and a top that fails
+sign-off on setup (-0.96 ps at SS), hold (-3.5 ps at FF) and port skew
+(44.66 ps against 44.45). An integrator who rebuilds from the repository
+gets that top until the top's flow repairs setup after routing.
+
 equiv and rtl pass: synthesis names 201 flip-flops of the scoreboard's
 ``limit``, ``commit_count`` and ``request_engine`` arrays after their RTL
 elements (``commit_count[16][0]_reg``, not the wide memory words that Yosys

@@ -97,4 +97,6 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-23  rjd_top     routing, lvs only    n/a         n/a        n/a        n/a         n/a       50031  7,024       sixth-pass.rst
 12-23  rjd_top     full sign-off, OPEN  +24.8 ps    0          +0.75 ps   n/a         1138      50031  7,024       sixth-pass.rst
 12-23  both        flat timing (12)     +10.0 ps    0          +0.8 ps    n/a         n/a       n/a    n/a         sixth-pass.rst
+12-23  rjd_bank    make signoff, clean  +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       sixth-pass.rst
+12-23  rjd_top     make signoff, FAIL   -1.0 ps     -1.7 ps    -3.5 ps    n/a         1138      50851  7,096       sixth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -244,6 +244,70 @@ THREADS=4 checks`` (201 s) passed: chains of 7,542, 7,550, 7,542, 7,551
 and 50 flops, 21 of 21 reset outputs, SLVT 237 of 50,031 (0.5%),
 utilization 14.9%, channels 9.936 um, 2.000:1.
 
+make signoff from a clean checkout (commit 3c25a65)
+---------------------------------------------------
+
+To measure its wall time, a clean clone of commit 3c25a65 with its own empty
+build folder ran ``make signoff THREADS=8`` from 09:42:58 UTC on 12-23,
+beside this build's sign-off run, flat timing and checks for its first 50
+minutes and alone after that. It ran without a stop and ended at 14:49:48
+UTC with make's error after the top's sign-off (``rc 2 wall 18410 s``):
+5 h 7 min. The top's checks and flat timing, the two steps after the
+top's sign-off in ``make signoff``, did not run, since the sign-off failed.
+
+Stage times (s): bank synthesis 6, floorplan 5, grid 11, placement 56, tree
+44, global route 89, detailed route 3,364, ECO 61, ECO route 1,240,
+post-route 30, finish 32, GDS 4, views 42 (bank views at 11:06:02, 1 h 23
+min in); bank sign-off about 4 min, bank checks 36 s; top synthesis 30,
+floorplan 7, grid 103, placement 112, tree 258, global route 874, detailed
+route 3,233, ECO 209, ECO route 3,113, post-route 263, slew ECO 2,985,
+finish 106, GDS 10 (top GDS at 14:19:07, 4 h 36 min in); top sign-off
+about 30 min.
+
+The bank came out as the fifth pass's clone did, not as this build's bank:
+SIGNOFF PASS, 27 checks, setup +8.3 ps, hold +3.6 ps, 18,405 cells, IR
+0.43%, 11.49 mW, and its checks pass. Two builds from empty folders at two
+commits (5675897 and 3c25a65, with the same bank inputs) thus gave the same
+bank, and this build's bank (18,382 cells by sign-off, from the fourth pass's build)
+differs from both; which step makes the difference has not been found.
+
+The top built on that bank was worse at every stage than this build's
+top (stage records, setup WNS at SS and hold WNS at FF)::
+
+                 this build (sign-off OPEN)     clean checkout
+    tree         -71.8 ps                       -100.2 ps
+    global route -93.0 / -12.9 ps               -98.6 / -19.3 ps
+    route        -73.8 / -2.1 ps                -156.8 / +0.5 ps
+    ECO (input)  +18.4 ps                       -61.2 ps
+    ECO          +18.4 / +2.1 ps                -45.7 / -13.3 ps
+    post-route   +6.7 / +0.4 ps                 -25.0 / -0.1 ps
+    finish       +8.2 / +0.8 ps                 -24.7 / -3.5 ps
+
+The ECO stage repairs hold, slew and the bank clock balance, not setup: on
+this build setup was met when the ECO began (on the bank's final views),
+and on the clean build it was missed by 61 ps, which the post-route stage's
+Vt swaps brought to -25 ps. The worst paths are the read allocator's and the
+read ports' arbitration (``u_rd_alloc.last_winner``,
+``g_rd_port[3].u_rd_port.wait_age``, ``req_ready``, ``waiting``) and two
+scan inputs of ``g_bank[0]``.
+
+Its top sign-off (``signoff run signoff/rjd_top.toml -j 8`` inside make)::
+
+    SIGNOFF FAIL rjd_top (not signed off): 25 passed; failed: slack, clocks, record; open: drc
+    FAIL  slack    setup/func/SS -0.96 ps, dmr1_req_valid to u_rd_alloc.last_winner[0]_reg/D (2 endpoints)
+                   hold/func/FF and hold/shift/FF -3.5 ps, u_rd_return.g_port[0].data[94]_reg/QN
+                   to u_rd_alloc.rd_port[4]_reg/SI (4 endpoints)
+    FAIL  clocks   port_skew/func/SS/clk 44.66 ps (at most 44.45), 7 of 2,550 port registers over
+    FAIL  record   setup_slack_ns -0.000958, recorded as 0.024775 (within 0.0178)
+    OPEN  drc      rule/M4.W.3 1,138 (the tool: row)
+    PASS  electrical, routing, lvs, ir (1.51%), power (131.57 mW), equiv, gatesim (24 of 24) and the rest
+
+with 50,851 cells and 7,095.8 um2 of cells (this build: 50,031 and 7,024.0).
+So the committed flow, run from a clean checkout, does not reproduce the
+signed-OPEN top: its top misses setup by 1 ps, hold by 3.5 ps and the port
+skew bar by 0.2 ps. The top's flow has no setup repair after routing, and
+its margins at the ECO's input depend on the bank it is built on.
+
 Open
 ----
 
@@ -260,5 +324,11 @@ Open
   ``slew_eco.spef``; where that stage changed nothing it reads the ECO
   routing's.
 - The bank's placement is not repeatable run to run (fifth pass).
-- ``make signoff`` has not run through in one go, and its wall time is not
-  measured (the sum of stage times is about six hours).
+- ``make signoff`` from a clean checkout (commit 3c25a65) took 5 h 7 min
+  to the end of the top's sign-off, and its top FAILS sign-off: setup
+  -0.96 ps, hold -3.5 ps at FF, port skew 44.66 ps against 44.45. The
+  build in ``build/`` that is SIGNOFF OPEN was made by the same flow on a
+  bank that two clean builds do not reproduce. The top's flow needs a setup
+  repair after routing (or more margin before it) so that its result does
+  not depend on which bank it is built on.
+- The bank's builds: two clean ones agree, and differ from this build's bank.

@@ -20,6 +20,12 @@ slew pin over the limit), routing, lvs, equiv, rtl, clocks (port skew
 open item is DRC rule M4.W.3 over the SRAMs inside the banks, a `tool:` row
 in `signoff/pending` (see below). Flat timing across both levels passes all
 34 of its checks on the same database, and the project's own checks pass.
+That top is not what `make signoff` builds from a clean checkout: such a
+run (runs/sixth-pass.rst, make signoff from a clean checkout, 5 h 7 min)
+built a different bank, which signs off (PASS), and on it a top that FAILS
+sign-off on setup (-0.96 ps), hold (-3.5 ps at FF) and port skew (44.66 ps
+against 44.45). The top's flow has no setup repair after routing, and its
+margin depends on the bank it is built on.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -32,7 +38,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row): 28 checks pass (sixth pass, the top built again with the slew ECO stage's fix). Sixth pass, first build: FAIL, 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row): 28 checks pass (sixth pass, the top built again with the slew ECO stage's fix). `make signoff` from a clean checkout (sixth pass, commit 3c25a65): FAIL on slack (setup -0.96 ps, hold -3.5 ps at FF), clocks (port skew 44.66 ps) and record, drc open. Sixth pass, first build: FAIL, 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
 | Top setup at SS, hold at FF, extracted | >= 0 | sixth pass: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
 | Flat timing, both levels, SS and FF | met | sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
@@ -68,10 +74,11 @@ flat timing. Both levels were therefore built by make from an empty folder,
 but not by one uninterrupted run of `make signoff`: that run stopped at the top's
 ECO, and the stages after it ran from a second command. By these stage
 times one run takes about four and a half hours on this machine.
-With the sixth pass's slew ECO stage (about 70 minutes at the top) the
-stage times add up to about six hours (bank 1 h 20 min with its sign-off
-and checks, top 3 h 45 min, top sign-off 35 min, flat timing and checks
-8 min); that is a sum of stage times, not a measured run.
+On the sixth pass a clean clone of commit 3c25a65 ran `make signoff
+THREADS=8` from an empty build folder in one go: 5 h 7 min (18,410 s) to
+the end of the top's sign-off, which failed, so make stopped before the
+top's checks and flat timing (about 5 minutes more). Its bank to views took
+1 h 23 min, its top to GDS 3 h 9 min (runs/sixth-pass.rst).
 
 The pending items of the top are listed in `signoff/pending`. One has a
 `tool:` reason: the top's DRC finds the rule M4.W.3 broken 1,138 times, all
@@ -89,9 +96,9 @@ The fifth pass also found that the flow does not repeat exactly at a fixed
 thread count: a second build of the bank from the same commit placed two
 scan flops with their orientations swapped after `optimize_mirroring`, and
 everything after differed (both builds sign off PASS; runs/fifth-pass.rst).
-A `make signoff` from a clean checkout, started to measure its wall time,
-was stopped when it and the main build together ran the machine out of
-memory, so that wall time is still not measured.
+The sixth pass's clean `make signoff` built the same bank as the fifth
+pass's clean clone (18,405 cells, setup +8.3 ps, hold +3.6 ps), so two clean
+builds agree and the bank in the main build folder is the odd one.
 
 The project's own checks cover what sign-off does not measure: scan shift,
 four-state reset simulation, flat timing, the floorplan targets and the SRAM
