@@ -179,3 +179,28 @@ set axi_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
 balance_delay "axi_clk tree" $axi_net [$axi_net getITerms] [list axi_net_residual $axi_flops $clk_flops]
 
 write_bank_clock_report $reports/eco_bank_clock_after.txt
+
+# Setup on the extraction
+# The top's routing stage repairs hold and slew alone. On the sixth pass the
+# top built in a clean checkout came to the ECO at -61.2 ps of setup at SS
+# (-48.2 after the clock balance above), and the post-route stage's Vt swaps
+# left -25.0 ps; sign-off then read -0.96 ps on an input path into the read
+# allocator (dmr1_req_valid to u_rd_alloc.last_winner[0]_reg/D). Here setup
+# is repaired on the extraction before the hold repair, with the flow's setup
+# margin; the nets that it changes are estimated from placement, as the hold
+# repair's are. Buffer removal, gate cloning and pin swaps are left out: on
+# this routed database they change nets that keep their wires, and the first
+# trial stopped on GRT-0703 (no segment at a pin).
+#
+# The flow times the scan paths at the core clock, since it leaves scan_en
+# free for the hold repair of the shift paths. The worst of them, from the
+# port scan_in[1] to g_bank[0]'s scan_in[1] (-48.2 ps here), took every
+# round of the first trial (-55.4 ps at its end, 15 cells resized, the
+# allocator paths no better). The functional mode holds scan_en at 0, and the
+# shift mode times these paths at its own 100 MHz clock, where sign-off read
+# them with a wide margin; so in this session the scan inputs' setup is not
+# timed against the core clock. Hold stays timed on them.
+set_false_path -setup -from [get_ports scan_in*]
+est::set_parasitics_src placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap -verbose
+lappend summary [eco_summary setup]

@@ -7,10 +7,10 @@
 # five registers on port paths clocked more than 5% of the period (44.45 ps)
 # after the mean clock arrival at SS (u_wr_alloc.wr_valid[14]_reg 48.0 ps
 # late); their branch of the register tree carries a 50 fF net. The clock
-# path of the port register furthest from the mean, from its leaf up, may
-# change Vt where that lowers the worst distance from the mean by 0.5 ps or
-# more and leaves neither worst slack worse below zero, until the worst is
-# under 36 ps.
+# paths of the port registers furthest from the mean on either side, from
+# the leaf up, may change Vt where that lowers the worst distance from the
+# mean (or the two sides' sum, see below) by 0.5 ps or more and leaves
+# neither worst slack worse below zero, until the worst is under 36 ps.
 #
 # Bank branches:
 # Flat timing on the third pass's top, rerouted on the bank's final abstract,
@@ -28,6 +28,7 @@
 # less (flat timing read 1.4 ps more than this measure on the third pass).
 
 source flow/rjd_top/bank_clock.tcl
+source flow/rjd_top/vt_swaps.tcl
 
 # The bank's clock report, written with an ideal clk pin, gives less insertion
 # than flat timing finds inside the banks with the routed tree's slew at the
@@ -75,24 +76,6 @@ proc branch_residuals {pins clk_flops} {
     return $values
 }
 
-# A trial swap, and its undoing, which leaves the stage's record of the cell
-# as it was before the trial
-proc try_swap {cell master} {
-    set key [[sta::sta_to_db_inst $cell] getName]
-    set ::before_trial [expr {[dict exists $::swaps $key] ? [list [dict get $::swaps $key]] : {}}]
-    swap $cell $master
-}
-
-proc undo_swap {cell master} {
-    swap $cell $master
-    set key [[sta::sta_to_db_inst $cell] getName]
-    if {[llength $::before_trial]} {
-        dict set ::swaps $key [lindex $::before_trial 0]
-    } else {
-        dict unset ::swaps $key
-    }
-}
-
 proc residual_text {values} {
     return [join [lmap corner $::corners value $values {format "%s %+.1f" $corner $value}] {, }]
 }
@@ -101,33 +84,39 @@ proc worst_abs {values} {
     return [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
 }
 
-# Port registers: those whose data comes from an input or goes to an output
-# through logic alone. The inputs leave out the scan and test ports, which
-# case analysis holds in the functional mode, and the two resets, which have
-# no port budget. The distance is each one's late arrival of clk at SS less
-# the late mean over the tree's registers; clock gates are no sinks of it.
+# Port registers: the registers on port paths, as the timer finds them. On
+# the input side they are the endpoints of the timed paths from the inputs
+# other than the clocks, the scan inputs among them (the functional mode
+# times scan_in), and leave out the paths that a set_max_delay bounds (the
+# two resets, which have no port budget); on the output side they start the
+# paths to the outputs. On the sixth pass's top built in a clean checkout,
+# the set found from the functional inputs' fanout held 2,598 registers, a
+# slot register of a read port that had no timed port path among them; this
+# stage stopped on it at 49.1 ps early, while sign-off's clocks check read a
+# write port's spare register 44.66 ps late against the 44.45 ps limit. The
+# distance is each one's late arrival of clk at SS less the late mean over
+# the tree's registers; clock gates are no sinks of it.
 proc register_clock_pins {} {
     return [get_pins -of_objects [get_cells -filter "is_macro == 0 && is_memory == 0 && ref_name !~ ICG*" \
         -of_objects [all_registers -clock_pins]] -filter "is_clock == 1"]
 }
 
-proc functional_inputs {} {
-    return [lmap port [all_inputs -no_clocks] {
-        if {[regexp {^(scan|test_mode|rst_n|axi_rst_n)} [get_full_name $port]]} continue
-        set port
-    }]
-}
-
 proc port_register_clock_pins {} {
-    set cells [concat \
-        [get_fanout -from [functional_inputs] -endpoints_only -only_cells -flat -trace_arcs timing] \
-        [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs timing]]
-    set cells [get_cells -quiet -filter "is_macro == 0 && is_memory == 0 && ref_name !~ ICG*" \
-        [lsort -unique [lmap cell $cells {get_full_name $cell}]]]
+    set names {}
+    foreach end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 1000000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        if {[$end is_path_delay] || ![$end is_check]} continue
+        dict set names [get_full_name [get_cells -of_objects [get_property $end endpoint]]] 1
+    }
+    foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat -trace_arcs timing] {
+        dict set names [get_full_name $cell] 1
+    }
+    set cells [get_cells -quiet -filter "is_macro == 0 && is_memory == 0 && ref_name !~ ICG*" [dict keys $names]]
     return [get_pins -quiet -of_objects $cells -filter "is_clock == 1"]
 }
 
-# {worst distance, its pin} over the port registers, at SS
+# {latest distance, its pin, earliest distance, its pin} over the port
+# registers, at SS
 proc port_skew {register_pins port_pins} {
     sta::worst_slack -max
     set total 0.0
@@ -140,16 +129,40 @@ proc port_skew {register_pins port_pins} {
         }
     }
     set mean [expr {$total / $count}]
-    set worst 0.0
-    set worst_pin ""
+    set late 0.0
+    set late_pin ""
+    set early 0.0
+    set early_pin ""
     foreach pin $port_pins {
         set time [clock_arrival $pin SS clk]
-        if {$time ne "" && abs($time - $mean) > abs($worst)} {
-            set worst [expr {$time - $mean}]
-            set worst_pin $pin
+        if {$time eq ""} continue
+        set distance [expr {$time - $mean}]
+        if {$late_pin eq "" || $distance > $late} {
+            set late $distance
+            set late_pin $pin
+        }
+        if {$early_pin eq "" || $distance < $early} {
+            set early $distance
+            set early_pin $pin
         }
     }
-    return [list $worst $worst_pin]
+    return [list $late $late_pin $early $early_pin]
+}
+
+proc skew_worst {skew} {
+    lassign $skew late - early
+    return [expr {max($late, -$early)}]
+}
+
+proc skew_sum {skew} {
+    lassign $skew late - early
+    return [expr {max($late, 0.0) + max(-$early, 0.0)}]
+}
+
+proc skew_text {skew} {
+    lassign $skew late late_pin early early_pin
+    return [format "late %+.1f ps at %s, early %+.1f ps at %s" $late [get_full_name $late_pin] \
+        $early [get_full_name $early_pin]]
 }
 
 # Clock buffers from a register's clock pin up to the clock port
@@ -166,37 +179,52 @@ proc clock_drivers {pin} {
     return $drivers
 }
 
+# A swap stays where it lowers the worst distance by 0.5 ps or more, or lowers
+# the sum of the two sides' distances by 0.5 ps or more without raising the
+# worst; the clock path of the register on the side further from the mean is
+# tried first, then the other side's. On the sixth pass's top built in a
+# clean checkout, the one swap that the search found turned the worst from
+# 54.4 ps late to 49.1 ps early, where it stopped, and sign-off read the late
+# side 44.66 ps from the mean against the 44.45 ps limit.
 set register_pins [register_clock_pins]
 set port_pins [port_register_clock_pins]
-lassign [port_skew $register_pins $port_pins] skew skew_pin
-puts "postroute: [llength $port_pins] port registers of [llength $register_pins], worst [format %+.1f $skew] ps from the mean at [get_full_name $skew_pin]"
+set skew [port_skew $register_pins $port_pins]
+puts "postroute: [llength $port_pins] port registers of [llength $register_pins], [skew_text $skew]"
 set tried {}
-while {abs($skew) >= 36.0} {
+while {[skew_worst $skew] >= 36.0} {
     set gained 0
-    foreach cell [clock_drivers $skew_pin] {
-        set name [get_full_name $cell]
-        if {$name in $tried} continue
-        lappend tried $name
-        set master [get_property $cell ref_name]
-        set twin [other_vt $master]
-        if {$twin eq ""} continue
-        lassign [worst_slacks] setup hold
-        try_swap $cell $twin
-        lassign [port_skew $register_pins $port_pins] new_skew new_pin
-        lassign [worst_slacks] new_setup new_hold
-        if {abs($new_skew) > abs($skew) - 0.5 || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
-            undo_swap $cell $master
-            puts "postroute: port skew, $name kept as $master ($twin: [format %+.1f $new_skew] ps at [get_full_name $new_pin])"
-            continue
+    lassign $skew late late_pin early early_pin
+    set sides [expr {$late >= -$early ? [list $late_pin $early_pin] : [list $early_pin $late_pin]}]
+    foreach pin $sides {
+        foreach cell [clock_drivers $pin] {
+            set name [get_full_name $cell]
+            if {$name in $tried} continue
+            lappend tried $name
+            set master [get_property $cell ref_name]
+            set twin [other_vt $master]
+            if {$twin eq ""} continue
+            lassign [worst_slacks] setup hold
+            try_swap $cell $twin
+            set new_skew [port_skew $register_pins $port_pins]
+            lassign [worst_slacks] new_setup new_hold
+            set worst [skew_worst $skew]
+            set new_worst [skew_worst $new_skew]
+            if {!($new_worst <= $worst - 0.5
+                  || ($new_worst <= $worst + 0.05 && [skew_sum $new_skew] <= [skew_sum $skew] - 0.5))
+                || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+                undo_swap $cell $master
+                puts "postroute: port skew, $name kept as $master ($twin: [skew_text $new_skew])"
+                continue
+            }
+            puts "postroute: port skew, $name to $twin, now [skew_text $new_skew]"
+            set skew $new_skew
+            set gained 1
+            break
         }
-        puts "postroute: port skew, $name to $twin, [format %+.1f $skew] to [format %+.1f $new_skew] ps (now at [get_full_name $new_pin])"
-        set skew $new_skew
-        set skew_pin $new_pin
-        set gained 1
-        break
+        if {$gained} break
     }
     if {!$gained} {
-        puts "postroute: port skew left at [format %+.1f $skew] ps at [get_full_name $skew_pin]"
+        puts "postroute: port skew left at [skew_text $skew]"
         break
     }
 }
@@ -312,60 +340,4 @@ foreach corner $corners {
 # setup rounds' 2 ps margin (or loses nothing below it), and neither worst
 # slack gets worse below zero. Endpoints under 1.5 ps of hold are taken,
 # since this stage and sign-off differed by up to 0.5 ps on these paths.
-proc slower_twin {cell} {
-    set master [get_property $cell ref_name]
-    if {![string match BUF*_ASAP7_75t_L $master]} {
-        return ""
-    }
-    return [string range $master 0 end-1]$::clock_slow_flavour
-}
-
-proc endpoint_slack {pin min_max} {
-    set path [lindex [find_timing_paths -path_delay $min_max -to $pin] 0]
-    if {$path eq ""} {
-        return 1e9
-    }
-    return [get_property $path slack]
-}
-
-set hold_target 1.5
-set hold_paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 -slack_max $hold_target]
-set hold_entries {}
-foreach path $hold_paths {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        set cell [get_cells -quiet -of_objects $pin]
-        if {[llength $cell] && [get_property $pin direction] eq "output"} {
-            set cells [linsert $cells 0 [get_full_name $cell]]
-        }
-    }
-    lappend hold_entries [list [get_full_name [get_property $path endpoint]] $cells]
-}
-puts "postroute: [llength $hold_entries] hold endpoints under [format %.1f $hold_target] ps"
-foreach entry $hold_entries {
-    lassign $entry name cells
-    set endpoint [get_pins -quiet $name]
-    if {![llength $endpoint]} continue
-    foreach cell_name $cells {
-        set before [endpoint_slack $endpoint min]
-        if {$before >= $hold_target} break
-        set cell [get_cells $cell_name]
-        set twin [slower_twin $cell]
-        if {$twin eq ""} continue
-        set setup_before [endpoint_slack $endpoint max]
-        lassign [worst_slacks] setup hold
-        set master [get_property $cell ref_name]
-        try_swap $cell $twin
-        set after [endpoint_slack $endpoint min]
-        set setup_after [endpoint_slack $endpoint max]
-        lassign [worst_slacks] new_setup new_hold
-        if {$after <= $before || $setup_after < min($setup_before, 2.0)
-            || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
-            undo_swap $cell $master
-            puts "postroute: hold, $cell_name kept as $master ($twin: hold [format %.1f $after], setup [format %.1f $setup_after] ps at $name)"
-            continue
-        }
-        puts "postroute: hold, $cell_name to $twin for $name, hold [format %.1f $before] to [format %.1f $after] ps, setup [format %.1f $setup_after] ps"
-    }
-}
+hold_by_slower_buffers postroute 1.5

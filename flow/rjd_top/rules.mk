@@ -54,7 +54,13 @@ FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_def.tcl $(wildcard build/rjd_bank/view
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
 
-# Slew ECO on the post-route database: buffers each signal net still over the
-# slew limit and routes only those nets again.
-FLOW_POSTROUTE_INPUTS := flow/rjd_top/slew_eco.tcl
-FLOW_POSTROUTE_ECO = $(call flow_stage,slew_eco,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco.tcl)
+# Slew ECO on the post-route database: buffers each signal net near or over
+# the slew limit, routes every net again from its guides, and makes the
+# post-route stage's hold and setup Vt swaps once more on its extraction;
+# the swaps are applied to its database as written (slew_eco_apply). The
+# post-route hook and the slew ECO share their Vt swap procedures.
+FLOW_POSTROUTE_INPUTS := flow/rjd_top/slew_eco.tcl flow/rjd_top/slew_eco_apply.tcl flow/rjd_top/vt_swaps.tcl
+define FLOW_POSTROUTE_ECO
+$(call flow_stage,slew_eco,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco.tcl)
+$(call flow_stage,slew_eco_apply,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco_apply.tcl)
+endef

@@ -121,6 +121,7 @@ puts $output "signal nets with a pin within $near_limit ps of the slew limit or 
 if {![dict size $nets]} {
     puts $output "nothing to repair; the database is left as it is"
     close $output
+    close [open $build/slew_eco_swaps.txt w]
     puts "slew_eco: no signal net near the slew limit"
     exit
 }
@@ -259,6 +260,44 @@ foreach corner $corners {
 set clock_tree_built 1
 read_constraints
 puts $output [summary_line routed]
+
+# Vt swaps on this stage's extraction
+# Routing every net again moves hold and setup by a few ps: on the sixth
+# pass's top built in a clean checkout, hold at FF went from -0.1 ps on the
+# post-route stage's extraction to -3.5 ps here (a scan path into
+# u_rd_alloc.rd_port[4]_reg/SI), and sign-off read the same. So the
+# post-route stage's hold and setup swaps run once more on this extraction,
+# with the same targets. They are written out for
+# flow/rjd_top/slew_eco_apply.tcl, since extraction drops the router's
+# patches from the database in memory.
+proc faster_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master]} {
+        return ""
+    }
+    return [string range $master 0 end-1]SL
+}
+set swaps [dict create]
+proc swap {cell master} {
+    replace_cell $cell $master
+    dict set ::swaps [[sta::sta_to_db_inst $cell] getName] $master
+}
+proc worst_slacks {} {
+    return [list [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner FF]]
+}
+source flow/rjd_top/vt_swaps.tcl
+hold_by_slower_buffers slew_eco 1.5
+setup_by_faster_cells slew_eco 2.0
+puts $output [summary_line swapped]
+puts $output "Vt swaps: [dict size $swaps]"
+dict for {name master} $swaps {
+    puts $output "swapped $name -> $master"
+}
+set swap_file [open $build/slew_eco_swaps.txt w]
+dict for {name master} $swaps {
+    puts $swap_file [list $name $master]
+}
+close $swap_file
 report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_after.txt
 close $output
-puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations"
+puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations, [dict size $swaps] Vt swaps"
