@@ -267,7 +267,9 @@ puts $output [summary_line routed]
 # post-route stage's extraction to -3.5 ps here (a scan path into
 # u_rd_alloc.rd_port[4]_reg/SI), and sign-off read the same. So the
 # post-route stage's hold and setup swaps run once more on this extraction,
-# with the same targets. They are written out for
+# with the same targets: data-path buffers to RVT, then clock leaves to SLVT
+# where a path has no LVT buffer left (a trial on that database left three
+# such paths at -0.6 to -0.1 ps), then setup by SLVT. They are written out for
 # flow/rjd_top/slew_eco_apply.tcl, since extraction drops the router's
 # patches from the database in memory.
 proc faster_twin {cell} {
@@ -287,6 +289,7 @@ proc worst_slacks {} {
 }
 source flow/rjd_top/vt_swaps.tcl
 hold_by_slower_buffers slew_eco 1.5
+hold_by_faster_leaf slew_eco
 setup_by_faster_cells slew_eco 2.0
 puts $output [summary_line swapped]
 puts $output "Vt swaps: [dict size $swaps]"

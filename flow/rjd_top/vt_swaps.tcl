@@ -104,6 +104,39 @@ proc hold_by_slower_buffers {label target} {
     }
 }
 
+# Hold by a sooner capture clock
+# Where a path under zero has no LVT buffer left to slow, the capturing
+# register's clock leaf becomes SLVT, which clocks it and its neighbours a
+# little sooner (the post-route stage's first hold step). The swap stays
+# where the endpoint's hold gains and neither worst slack gets worse below
+# zero.
+proc hold_by_faster_leaf {label} {
+    set names [lsort -unique [lmap path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100 \
+        -slack_max 0] {get_full_name [get_property $path endpoint]}]]
+    foreach name $names {
+        set endpoint [get_pins -quiet $name]
+        set register [get_cells -quiet -of_objects $endpoint]
+        if {![llength $register] || [get_property $register is_macro]} continue
+        set clock_pin [get_pins -of_objects $register -filter "is_clock == 1"]
+        if {[llength $clock_pin] != 1} continue
+        set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]]
+        set twin [faster_twin $leaf]
+        if {$twin eq ""} continue
+        lassign [worst_slacks] setup hold
+        set before [endpoint_slack $endpoint min]
+        set master [get_property $leaf ref_name]
+        try_swap $leaf $twin
+        lassign [worst_slacks] new_setup new_hold
+        set after [endpoint_slack $endpoint min]
+        if {$after <= $before || $new_hold < min($hold, 0) || $new_setup < min($setup, 0)} {
+            undo_swap $leaf $master
+            puts "$label: hold, [get_full_name $leaf] kept, SLVT gave [format %.1f $after] ps at $name"
+            continue
+        }
+        puts "$label: hold, [get_full_name $leaf] to $twin for $name, hold [format %.1f $before] to [format %.1f $after] ps"
+    }
+}
+
 # Setup by faster cells
 # On each path with less than the target of setup at SS, the cells from the
 # endpoint back become SLVT one at a time. A swap stays where the endpoint
