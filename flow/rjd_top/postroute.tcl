@@ -338,6 +338,9 @@ foreach corner $corners {
 # slower at FF), which delays its data and leaves every clock as it is. A
 # swap stays where the endpoint's hold gains, its setup at SS keeps the
 # setup rounds' 2 ps margin (or loses nothing below it), and neither worst
-# slack gets worse below zero. Endpoints under 1.5 ps of hold are taken,
-# since this stage and sign-off differed by up to 0.5 ps on these paths.
-hold_by_slower_buffers postroute 1.5
+# slack gets worse below zero. Endpoints under 4 ps of hold are taken: the
+# slew ECO after this stage routes every net again, and on the sixth pass's
+# top built in a clean checkout that moved a scan path into
+# u_rd_alloc.rd_port[4]_reg/SI from +1.7 ps here to -3.5 ps (sign-off read
+# the same). The slew ECO repeats these swaps on its own extraction.
+hold_by_slower_buffers postroute 4.0
