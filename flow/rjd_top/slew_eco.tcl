@@ -6,7 +6,7 @@
 # 327.3 ps at SS against the 320 ps limit, where the routing stage's wires had
 # kept it under 272 ps. The post-route stage can only change Vt. This stage
 # therefore takes each signal net that has a pin over the slew limit, or
-# within 20 ps of it, on the post-route extraction, buffers it or sizes its
+# within 50 ps of it, on the post-route extraction, buffers it or sizes its
 # driver up, and places the changed cells; every other cell stays where it
 # is. The nets on the changed cells' pins get new global-route guides, and
 # every net is then routed again from its guides, as the top's ECO routing
@@ -58,14 +58,18 @@ foreach cell $fill_cells {
 # Routing every net again from its guides moves a net's edge by up to about
 # 12 ps: on the sixth pass's first run of this stage, net19095 went from
 # 315.5 ps on the ECO routing's extraction to 326.0 ps at SS, and net18839
-# from 302.1 to 313.9 ps. So each signal net with a pin within 20 ps of the
-# limit on the extraction is repaired too, not only those over it. The
+# from 302.1 to 313.9 ps. On the seventh pass's top built in a clean
+# checkout, net18805 (place18807, four loads) went from 276.9 ps to 334.2 ps
+# with the session's limit, and 321.8 ps at sign-off after the finish hook
+# made its driver SLVT, so that sign-off's electrical check failed on its
+# four loads. So each signal net with a pin within 50 ps of the limit on the
+# extraction is repaired too, not only those over it (20 ps before). The
 # session's limit on every pin is lowered by that much (a design-wide max
 # transition, in this session alone, which can only tighten the Liberty's
 # 320 ps), and the banks' pins, which have their own limits in the bank's
 # views, are left out.
 set slew_limit 320.0
-set near_limit 20.0
+set near_limit 50.0
 set_max_transition [expr {$slew_limit - $near_limit}] [current_design]
 
 # Signal nets with a pin of a standard cell over the session's limit, from
