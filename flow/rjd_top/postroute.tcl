@@ -57,6 +57,16 @@ proc branch_twins {master} {
     return {}
 }
 
+# A port register's clock buffer's other flavours: SLVT or LVT for each
+# other, and for an LVT buffer RVT too, whose Liberty the level loads for its
+# buffers alone (a register clocked too early needs a slower path)
+proc skew_twins {master} {
+    if {[string match BUF*_ASAP7_75t_L $master]} {
+        return [branch_twins $master]
+    }
+    return [lsearch -all -inline -not [list [other_vt $master]] {}]
+}
+
 # Worst flat residual over some banks' clk pins, one value a corner
 proc branch_residuals {pins clk_flops} {
     set values {}
@@ -179,6 +189,11 @@ proc clock_drivers {pin} {
     return $drivers
 }
 
+# Each clock buffer may become SLVT or LVT, and an LVT buffer RVT too: on the
+# seventh pass's first clean rebuild the search had only SLVT and LVT, left
+# the early side at -49.6 ps here (g_rd_port[3].u_rd_port.g_slot[3]
+# .data[72]_reg), and sign-off failed the port skew at 46.1 ps early on 20
+# registers of that slot. The flavour that lowers the worst most is kept.
 # A swap stays where it lowers the worst distance by 0.5 ps or more, or lowers
 # the sum of the two sides' distances by 0.5 ps or more without raising the
 # worst; the clock path of the register on the side further from the mean is
@@ -201,23 +216,31 @@ while {[skew_worst $skew] >= 36.0} {
             if {$name in $tried} continue
             lappend tried $name
             set master [get_property $cell ref_name]
-            set twin [other_vt $master]
-            if {$twin eq ""} continue
             lassign [worst_slacks] setup hold
-            try_swap $cell $twin
-            set new_skew [port_skew $register_pins $port_pins]
-            lassign [worst_slacks] new_setup new_hold
             set worst [skew_worst $skew]
-            set new_worst [skew_worst $new_skew]
-            if {!($new_worst <= $worst - 0.5
-                  || ($new_worst <= $worst + 0.05 && [skew_sum $new_skew] <= [skew_sum $skew] - 0.5))
-                || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+            set best ""
+            set best_skew {}
+            foreach twin [skew_twins $master] {
+                try_swap $cell $twin
+                set new_skew [port_skew $register_pins $port_pins]
+                lassign [worst_slacks] new_setup new_hold
                 undo_swap $cell $master
-                puts "postroute: port skew, $name kept as $master ($twin: [skew_text $new_skew])"
-                continue
+                set new_worst [skew_worst $new_skew]
+                if {!($new_worst <= $worst - 0.5
+                      || ($new_worst <= $worst + 0.05 && [skew_sum $new_skew] <= [skew_sum $skew] - 0.5))
+                    || $new_setup < min($setup, 0) || $new_hold < min($hold, 0)} {
+                    puts "postroute: port skew, $name kept as $master ($twin: [skew_text $new_skew])"
+                    continue
+                }
+                if {$best eq "" || $new_worst < [skew_worst $best_skew]} {
+                    set best $twin
+                    set best_skew $new_skew
+                }
             }
-            puts "postroute: port skew, $name to $twin, now [skew_text $new_skew]"
-            set skew $new_skew
+            if {$best eq ""} continue
+            try_swap $cell $best
+            puts "postroute: port skew, $name to $best, now [skew_text $best_skew]"
+            set skew $best_skew
             set gained 1
             break
         }
