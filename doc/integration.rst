@@ -216,20 +216,23 @@ Open items
 
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``, and again from an empty build folder in
-``runs/fourth-pass.rst`` with the same figures). The top as ``make``
-builds it now is described in ``runs/sixth-pass.rst``. Its last sign-off
-run (sign-off of the rebuilt top) is SIGNOFF OPEN: 28 checks pass, among
-them slack (setup +24.8 ps at SS, hold +0.75 ps at FF, both modes),
-electrical, routing and LVS, and one item is open:
+``runs/fourth-pass.rst`` and ``runs/sixth-pass.rst``). The top as ``make``
+builds it from a clean checkout is described in ``runs/seventh-pass.rst``.
+Its sign-off run (sign-off of the second rebuild) is SIGNOFF OPEN: 27 checks
+pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF, both
+modes), electrical, clocks (port skew 39.6 ps at SS), routing and LVS, and
+one item is open:
 
 - DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
   (``check-targets``' ``sram-landings`` stands in).
 
-That top is not reproduced by ``make signoff`` from a clean checkout: such
-a run (commit 3c25a65) built a bank that signs off and a top that fails
-sign-off on setup (-0.96 ps at SS), hold (-3.5 ps at FF) and port skew
-(44.66 ps against 44.45). An integrator who rebuilds from the repository
-gets that top until the top's flow repairs setup after routing.
+That top was built in a clean clone by make in steps (the sixth pass's
+``make signoff`` run to routing, then ``make LEVEL=rjd_top gds`` from the
+ECO on, after the flow changes); one uninterrupted ``make signoff`` run
+with the current flow has not been made. Its slacks are thin (setup
++4.1 ps, hold +2.4 ps): the top's ECO, post-route and slew ECO stages
+depend on the routing they get, and an integrator who rebuilds should
+expect to run sign-off on the result rather than assume these figures.
 
 equiv and rtl pass: synthesis names 201 flip-flops of the scoreboard's
 ``limit``, ``commit_count`` and ``request_engine`` arrays after their RTL
@@ -238,11 +241,12 @@ makes of them), so the synthesized netlist in the hand-off, the final
 netlist and the RTL carry the same register names.
 
 Flat timing on that top meets setup and hold in both modes (setup
-+10.0 ps at SS, hold +0.8 ps at FF), with the bank clock residual within its
-20 ps (-1.8 to +2.4 ps at SS, +3.9 to +16.4 ps at FF). It reads the top SDC
++4.1 ps at SS, hold +2.4 ps at FF), with the bank clock residual within its
+20 ps (largest -10.7 ps at SS, +11.9 ps at FF). It reads the top SDC
 as the top's sign-off does: the port budgets count from the top's own
 registers, and in the shift mode the clock gates pass the clock. The bank
-branch's root buffer and two east branch buffers are RVT, set by the post-route clock
-balance; the top's netlist holds 7 RVT cells in all (those three and four
-BUFx2 on hold paths), so an integrator's timing session needs the kit's
-RVT Liberty besides LVT and SLVT.
+branch's root buffer and the clock-tree roots of two read ports' slot 3 are
+RVT, set by the post-route clock balance and port-skew search; the top's
+netlist holds 40 RVT cells in all (those three BUFx12f and 37 BUFx2 on hold
+paths), so an integrator's timing session needs the kit's RVT Liberty
+besides LVT and SLVT.

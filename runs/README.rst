@@ -99,4 +99,10 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-23  both        flat timing (12)     +10.0 ps    0          +0.8 ps    n/a         n/a       n/a    n/a         sixth-pass.rst
 12-23  rjd_bank    make signoff, clean  +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       sixth-pass.rst
 12-23  rjd_top     make signoff, FAIL   -1.0 ps     -1.7 ps    -3.5 ps    n/a         1138      50851  7,096       sixth-pass.rst
+12-23  rjd_top     ECO trial, setup     +1.1 ps     0          +5.0 ps    n/a         n/a       n/a    n/a         seventh-pass.rst
+12-23  rjd_top     clean rebuild (1)    -2.3 ps     -2.3 ps    +0.6 ps    n/a         0         n/a    7,096       seventh-pass.rst
+12-23  rjd_top     sign-off, FAIL       +6.2 ps     0          +0.64 ps   n/a         1138      50853  7,096       seventh-pass.rst
+12-23  rjd_top     clean rebuild (2)    -3.2 ps     -5.0 ps    +2.0 ps    n/a         0         n/a    7,154       seventh-pass.rst
+12-23  rjd_top     full sign-off, OPEN  +4.1 ps     0          +2.41 ps   n/a         1138      51122  7,154       seventh-pass.rst
+12-23  both        flat timing (13)     +4.1 ps     0          +2.4 ps    n/a         n/a       n/a    n/a         seventh-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -13,16 +13,16 @@ rjd_bank,timed_endpoints,11674
 rjd_bank,wire_length_um,162883
 rjd_top,bench_read_latency,10
 rjd_top,bench_symbol_cycles,513
-rjd_top,cell_area_um2,7023.97
+rjd_top,cell_area_um2,7153.57
 rjd_top,core_area_um2,114711
 rjd_top,die_area_um2,114970
 rjd_top,excepted_endpoints,46
 rjd_top,exceptions,10
-rjd_top,hold_slack_ns,0.000752
+rjd_top,hold_slack_ns,0.002408
 rjd_top,max_delays_ns,1.778
 rjd_top,period_ns,0.889
-rjd_top,power_mw,131.115
-rjd_top,setup_slack_ns,0.024775
+rjd_top,power_mw,131.868
+rjd_top,setup_slack_ns,0.004104
 rjd_top,synth_cells,36078
 rjd_top,timed_endpoints,45710
-rjd_top,wire_length_um,1.04742e+06
+rjd_top,wire_length_um,1.05184e+06

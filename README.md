@@ -11,21 +11,22 @@ transmit-path bus crosses the block through two pipeline stages.
 ![Placed top level: eight bank partitions in two rows, the centre spine and the band between the rows](doc/images/rjd_top_place.png)
 
 **Status: not signed off.** The bank partition is signed off (SIGNOFF
-PASS, third and fourth pass). The top is SIGNOFF OPEN on one pending item
-(runs/sixth-pass.rst, sign-off of the rebuilt top, `signoff run
-signoff/rjd_top.toml -j 8 --record`): 28 checks pass, among them slack
-(setup +24.8 ps at SS, hold +0.75 ps at FF, both modes), electrical (no
-slew pin over the limit), routing, lvs, equiv, rtl, clocks (port skew
-39.7 ps), IR (1.51%), power (131.1 mW) and the 24 gate-level runs. The one
-open item is DRC rule M4.W.3 over the SRAMs inside the banks, a `tool:` row
-in `signoff/pending` (see below). Flat timing across both levels passes all
-34 of its checks on the same database, and the project's own checks pass.
-That top is not what `make signoff` builds from a clean checkout: such a
-run (runs/sixth-pass.rst, make signoff from a clean checkout, 5 h 7 min)
-built a different bank, which signs off (PASS), and on it a top that FAILS
-sign-off on setup (-0.96 ps), hold (-3.5 ps at FF) and port skew (44.66 ps
-against 44.45). The top's flow has no setup repair after routing, and its
-margin depends on the bank it is built on.
+PASS, third and fourth pass, and in the sixth pass's clean `make signoff`).
+The top as the committed flow builds it from a clean checkout is SIGNOFF
+OPEN on one pending item (runs/seventh-pass.rst, sign-off of the second
+rebuild, `signoff run signoff/rjd_top.toml -j 8 --record`): 27 checks pass,
+among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF, both modes),
+electrical (no slew pin over the limit), clocks (port skew 39.6 ps at SS,
+40.6 ps at FF, against 44.45), routing, lvs, equiv, rtl, IR (1.51%), power
+(131.9 mW) and the 24 gate-level runs. The one open item is DRC rule M4.W.3
+over the SRAMs inside the banks, a `tool:` row in `signoff/pending` (see
+below). Flat timing across both levels passes all 34 of its checks on the
+same database, and the project's own checks pass. That top was built in a
+clean clone of the repository by make: the bank and the top's stages up to
+routing in the sixth pass's one `make signoff` run from an empty folder, and
+the top's ECO and later stages by `make LEVEL=rjd_top gds` after the
+seventh pass's flow changes (the earlier stages kept their content stamps).
+One uninterrupted `make signoff` run with this flow has not been made.
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -38,15 +39,15 @@ Each figure names the run that made it; the records are in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
-| Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row): 28 checks pass (sixth pass, the top built again with the slew ECO stage's fix). `make signoff` from a clean checkout (sixth pass, commit 3c25a65): FAIL on slack (setup -0.96 ps, hold -3.5 ps at FF), clocks (port skew 44.66 ps) and record, drc open. Sixth pass, first build: FAIL, 26 checks pass, electrical among them; routing, drc and lvs fail on metal that the stage's extraction took out of the database (router patches), pending since, fixed in the flow; drc M4.W.3 (tool: row) as before. Fifth pass, top rebuilt from synthesis with the array registers named there: 27 checks pass, equiv among them; electrical fails on one slew pin (327.3 ps against 320, pending since); drc (tool: row M4.W.3) open. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row), 27 checks pass, on the top that the committed flow builds from a clean checkout (seventh pass, second rebuild). Seventh pass, first rebuild: FAIL on electrical (4 pins at 321.8 ps), clocks (port skew 46.1 ps early) and record, slack met. `make signoff` from a clean checkout (sixth pass, commit 3c25a65): FAIL on slack (setup -0.96 ps, hold -3.5 ps at FF), clocks (port skew 44.66 ps) and record, drc open. Sixth pass, top in the main build folder: OPEN on drc alone, 28 checks pass. Fifth pass: 27 checks pass, electrical failed on one slew pin. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | sixth pass: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Flat timing, both levels, SS and FF | met | sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
-| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (sixth, fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
-| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.1 mW with the eight banks at 11.5 mW each (sixth, fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
-| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, sixth pass rebuilt: 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass, first build: sign-off's routing and DRC checks found 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
-| LVS (metal traced to the cells' pins) | clean | bank pass; top pass on the rebuilt sixth pass; its first build failed, 10 M2 shapes of the database missing from the GDS (the same fault, fixed); top pass on the fifth and fourth pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | seventh pass, clean checkout: setup +4.1 ps at SS, hold +2.4 ps at FF, met in both modes; no slew pin over the limit (worst 302.6 ps). Sixth pass, main build folder: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | seventh pass, clean checkout: 34 of 34, setup +4.1 ps at SS, hold +6.1 ps at SS and +2.4 ps at FF, boundary setup +66.1 ps and hold +23.6 ps. Sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | seventh pass, clean checkout: met in both modes, largest -10.7 ps at SS (axi_clk) and +11.9 ps at FF (`g_bank[1]`). Sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (seventh, sixth, fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
+| Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.9 mW with the eight banks at 11.5 mW each (seventh pass, clean checkout); 131.1 mW (sixth, fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
+| Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, seventh pass (clean checkout): 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass rebuilt: 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass, first build: sign-off's routing and DRC checks found 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
+| LVS (metal traced to the cells' pins) | clean | bank pass; top pass on the seventh pass (clean checkout) and the rebuilt sixth pass; its first build failed, 10 M2 shapes of the database missing from the GDS (the same fault, fixed); top pass on the fifth and fourth pass (fourth pass, and the third pass's last run; 3 shorts on the run before, where top wires crossed strips that the bank's early abstract left open) | sign-off lvs, runs/third-pass.rst |
 | Read latency, every bank, uncontended | <= 13 cycles | 10 | bench `+test=latency` |
 | Sizing-case symbol (7,840 soft symbols) | <= 520 cycles | 513 | bench `+test=workload` |
 | Bench runs | all pass | 12 of 12 (top), 3 of 3 (bank) | `make bench` |
@@ -54,13 +55,13 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 14.9% of the core beside the banks (sixth pass; 14.8% on the fifth, 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 15.1% of the core beside the banks (seventh pass, clean checkout; 14.9% on the sixth; 14.8% on the fifth, 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), sixth pass, as on the fifth, fourth and third | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), sixth pass, as on the fifth, fourth and third | `make LEVEL=... check-reset` |
-| Detailed route | no violation | sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (seventh pass, clean checkout, 238 of 51,122, and 40 RVT cells: three clock buffers and 37 hold-path buffers; sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-reset` |
+| Detailed route | no violation | seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. On the fourth pass it ran from an empty
@@ -236,6 +237,19 @@ extraction, which drops the router's patches; that is fixed in the flow.
 On the top built again with the fix, the full sign-off is OPEN on DRC
 M4.W.3 alone, with every other check passing and the same timing, power and
 IR figures.
+
+A seventh pass (runs/seventh-pass.rst) closes the top that make builds from
+a clean checkout. The top's ECO hook now repairs setup on the extraction
+before hold (with the scan inputs' setup untimed in that session, since the
+functional mode holds scan_en at 0), the post-route hook's port-skew search
+works on both the latest and the earliest port register and may make an
+LVT clock buffer RVT, and the slew ECO repairs every net within 50 ps of the
+slew limit before its full reroute and makes the post-route hold and setup
+Vt swaps again on its own extraction (`flow/rjd_top/vt_swaps.tcl`,
+`flow/rjd_top/slew_eco_apply.tcl`). The first rebuild met setup and hold at
+sign-off and failed on four slew pins (321.8 ps) and port skew (46.1 ps
+early); the second, with the last two changes, is **SIGNOFF OPEN** on DRC
+M4.W.3 alone, with flat timing 34 of 34 and the checks passing.
 
 ## Tools
 
