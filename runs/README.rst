@@ -105,4 +105,6 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-23  rjd_top     clean rebuild (2)    -3.2 ps     -5.0 ps    +2.0 ps    n/a         0         n/a    7,154       seventh-pass.rst
 12-23  rjd_top     full sign-off, OPEN  +4.1 ps     0          +2.41 ps   n/a         1138      51122  7,154       seventh-pass.rst
 12-23  both        flat timing (13)     +4.1 ps     0          +2.4 ps    n/a         n/a       n/a    n/a         seventh-pass.rst
+12-23  rjd_bank    make signoff, 8th    +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       eighth-pass.rst
+12-24  rjd_top     8th run, post-route  -3.1 ps     -3.1 ps    +1.7 ps    n/a         0         n/a    7,082       eighth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

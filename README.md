@@ -26,7 +26,12 @@ clean clone of the repository by make: the bank and the top's stages up to
 routing in the sixth pass's one `make signoff` run from an empty folder, and
 the top's ECO and later stages by `make LEVEL=rjd_top gds` after the
 seventh pass's flow changes (the earlier stages kept their content stamps).
-One uninterrupted `make signoff` run with this flow has not been made.
+On the eighth pass, on a new machine, one `make signoff` run from an empty
+folder gave the same figures as those builds at every stage it reached: the
+bank's sign-off (PASS, the same figures) and the top's stages up to the slew
+ECO's repair before its reroute. It was stopped there, before the top's
+sign-off, so one run of this flow to its end has still not been made
+(runs/eighth-pass.rst).
 
 ![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
 
@@ -38,7 +43,7 @@ Each figure names the run that made it; the records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Bank sign-off | SIGNOFF PASS | PASS: 28 checks pass, none pending, every figure as on the third pass (fourth pass, inside `make signoff` from an empty build folder; PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/fourth-pass.rst, runs/third-pass.rst |
+| Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending, setup +8.3 ps, hold +3.6 ps, 18,405 cells, 11.49 mW (eighth pass, inside `make signoff` from an empty build folder on a new machine, the same figures as the fifth pass's clone and the sixth pass's clean run). Fourth pass: PASS, 28 checks, every figure as on the third pass (PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/eighth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row), 27 checks pass, on the top that the committed flow builds from a clean checkout (seventh pass, second rebuild). Seventh pass, first rebuild: FAIL on electrical (4 pins at 321.8 ps), clocks (port skew 46.1 ps early) and record, slack met. `make signoff` from a clean checkout (sixth pass, commit 3c25a65): FAIL on slack (setup -0.96 ps, hold -3.5 ps at FF), clocks (port skew 44.66 ps) and record, drc open. Sixth pass, top in the main build folder: OPEN on drc alone, 28 checks pass. Fifth pass: 27 checks pass, electrical failed on one slew pin. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
 | Top setup at SS, hold at FF, extracted | >= 0 | seventh pass, clean checkout: setup +4.1 ps at SS, hold +2.4 ps at FF, met in both modes; no slew pin over the limit (worst 302.6 ps). Sixth pass, main build folder: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
@@ -61,7 +66,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (seventh pass, clean checkout, 238 of 51,122, and 40 RVT cells: three clock buffers and 37 hold-path buffers; sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
 | Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-scan` |
 | No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-reset` |
-| Detailed route | no violation | seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+| Detailed route | no violation | eighth pass, new machine, one `make signoff` run: bank 0 (stage 67 min) and 0 after its ECO (27 min), top 0 (59 min) and 0 after its ECO (60 min); stopped in the slew ECO's route (runs/eighth-pass.rst). Seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. On the fourth pass it ran from an empty
@@ -80,6 +85,13 @@ THREADS=8` from an empty build folder in one go: 5 h 7 min (18,410 s) to
 the end of the top's sign-off, which failed, so make stopped before the
 top's checks and flat timing (about 5 minutes more). Its bank to views took
 1 h 23 min, its top to GDS 3 h 9 min (runs/sixth-pass.rst).
+On the eighth pass, on a new machine, a clean clone of commit b1ee110 ran
+`make signoff THREADS=8` from an empty build folder: the bank to its views
+in 1 h 42 min, its sign-off (PASS) and checks by 1 h 49 min, and the top's
+stages to the slew ECO in 2 h 36 min more. It was stopped by hand at
+02:20:13 UTC, 5 h 0 min in, during the slew ECO's detailed route; by the
+seventh pass's later stage times one run takes about 6 h 30 min on this
+machine (an estimate; runs/eighth-pass.rst).
 
 The pending items of the top are listed in `signoff/pending`. One has a
 `tool:` reason: the top's DRC finds the rule M4.W.3 broken 1,138 times, all
@@ -250,6 +262,14 @@ Vt swaps again on its own extraction (`flow/rjd_top/vt_swaps.tcl`,
 sign-off and failed on four slew pins (321.8 ps) and port skew (46.1 ps
 early); the second, with the last two changes, is **SIGNOFF OPEN** on DRC
 M4.W.3 alone, with flat timing 34 of 34 and the checks passing.
+
+An eighth pass (runs/eighth-pass.rst) ran `make signoff` once from an empty
+folder on a new machine, with no flow change. The bank signed off PASS with
+the same figures as the two earlier clean builds, and every stage record of
+the top that the run reached, up to the slew ECO's repair before its
+reroute, equals that of the builds that gave the top signed off OPEN on the
+seventh pass. The run was stopped in the slew ECO's detailed route, before
+the top's sign-off.
 
 ## Tools
 
