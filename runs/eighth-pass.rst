@@ -9,7 +9,7 @@ sixth pass's one ``make signoff`` run from an empty folder up to the top's
 routing, then ``make LEVEL=rjd_top gds`` twice after the seventh pass's flow
 changes, with the earlier stages kept by their content stamps. One
 uninterrupted ``make signoff`` run with the committed flow had not been
-made. The machine was replaced between the sessions, so no build folder was
+made. The machine was replaced after the seventh pass, so no build folder was
 left, and this pass starts that run from nothing.
 
 The run
