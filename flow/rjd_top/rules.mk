@@ -44,22 +44,20 @@ bank-clock: $(FLOW_BUILD)/reports/final_bank_clock.txt
 $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top/bank_clock.tcl flow/rjd_top/bank_clock_report.tcl
 	$(call flow_stage,bank_clock,$(FLOW_OPENROAD_RUN) flow/rjd_top/bank_clock_report.tcl)
 
-# The ECO's clock balance reads the same clock reports.
-FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS)
-
-# The ECO's routing reads its database again from DEF with the bank's abstract
-# as it is now.
-FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_def.tcl $(wildcard build/rjd_bank/views/rjd_bank.lef)
+# The ECO's clock balance reads the same clock reports, and its repair of
+# the nets near the slew limit the slew ECO's procedures.
+FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS) flow/rjd_top/slew_nets.tcl
 
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
 
 # Slew ECO on the post-route database: buffers each signal net near or over
-# the slew limit, routes every net again from its guides, and makes the
+# the slew limit, routes the nets on the changed cells' pins, and makes the
 # post-route stage's hold and setup Vt swaps once more on its extraction;
 # the swaps are applied to its database as written (slew_eco_apply). The
 # post-route hook and the slew ECO share their Vt swap procedures.
-FLOW_POSTROUTE_INPUTS := flow/rjd_top/slew_eco.tcl flow/rjd_top/slew_eco_apply.tcl flow/rjd_top/vt_swaps.tcl
+FLOW_POSTROUTE_INPUTS := flow/rjd_top/slew_eco.tcl flow/rjd_top/slew_eco_apply.tcl flow/rjd_top/vt_swaps.tcl \
+    flow/rjd_top/slew_nets.tcl
 define FLOW_POSTROUTE_ECO
 $(call flow_stage,slew_eco,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco.tcl)
 $(call flow_stage,slew_eco_apply,$(FLOW_OPENROAD_RUN) flow/rjd_top/slew_eco_apply.tcl)

@@ -1,26 +1,15 @@
 # Top slew ECO on the post-route database
-# The ECO stage repairs slew on the routing stage's extraction, and the top's
-# ECO routing then routes every net again from a new global route (see
-# flow/rjd_top/eco_route_input.tcl). On the fifth pass that new route gave the
-# through-bus net bus_data[492] a longer path than before: its far load read
-# 327.3 ps at SS against the 320 ps limit, where the routing stage's wires had
-# kept it under 272 ps. The post-route stage can only change Vt. This stage
-# therefore takes each signal net that has a pin over the slew limit, or
-# within 50 ps of it, on the post-route extraction, buffers it or sizes its
-# driver up, and places the changed cells; every other cell stays where it
-# is. The nets on the changed cells' pins get new global-route guides, and
-# every net is then routed again from its guides, as the top's ECO routing
-# does. With no pin that near the limit the database is left as it is.
-#
-# An incremental detailed route, which keeps the other nets' wires, did not
-# converge on this top: a trial that placed all the fill again ended its first
-# pass with 414 markers and its third with 374, and a run of this stage with
-# the fill placed again only around the new buffer had 228 markers 60% into
-# its first pass, on nets that it had not touched (sixth pass). Since every
-# net is routed again, the fill is taken out and placed again in full, as in
-# the ECO stage; freeing room only around each changed cell left five
-# buffers without a legal place (DPL-0036) where the repair had put them over
-# a bank.
+# The post-route stage can only change Vt, and its hold swaps to RVT slow
+# the edges that the swapped buffers drive. This stage therefore takes each
+# signal net that has a pin over the slew limit, or within 50 ps of it, on
+# the post-route extraction, buffers it or sizes its driver up, and places the
+# changed cells; every other cell stays where it is. The nets on the changed
+# cells' pins lose their wires and get new global-route guides, and the
+# detailed router routes them and keeps every other wire, as the ECO stage's
+# routing does. With no pin that near the limit the database is left as it
+# is. The fill is taken out and placed again in full, as in the ECO stage;
+# freeing room only around each changed cell left five buffers without a
+# legal place (DPL-0036) where the repair had put them over a bank.
 
 set corners {SS FF}
 source flow/load.tcl
@@ -55,59 +44,15 @@ foreach cell $fill_cells {
 }
 
 # Nets near the limit
-# Routing every net again from its guides moves a net's edge by up to about
-# 12 ps: on the sixth pass's first run of this stage, net19095 went from
-# 315.5 ps on the ECO routing's extraction to 326.0 ps at SS, and net18839
-# from 302.1 to 313.9 ps. On the seventh pass's top built in a clean
-# checkout, net18805 (place18807, four loads) went from 276.9 ps to 334.2 ps
-# with the session's limit, and 321.8 ps at sign-off after the finish hook
-# made its driver SLVT, so that sign-off's electrical check failed on its
-# four loads. So each signal net with a pin within 50 ps of the limit on the
-# extraction is repaired too, not only those over it (20 ps before). The
-# session's limit on every pin is lowered by that much (a design-wide max
-# transition, in this session alone, which can only tighten the Liberty's
-# 320 ps), and the banks' pins, which have their own limits in the bank's
-# views, are left out.
-set slew_limit 320.0
-set near_limit 50.0
+# A net routed again moves its edge: when this stage routed every net again
+# from its guides (seventh pass, clean checkout), net18805 (place18807, four
+# loads) went from 276.9 ps to 334.2 ps with the session's limit, and
+# 321.8 ps at sign-off after the finish hook made its driver SLVT, so that
+# sign-off's electrical check failed on its four loads. So each signal net
+# with a pin within 50 ps of the limit on the extraction is repaired, not
+# only those over it (flow/rjd_top/slew_nets.tcl).
+source flow/rjd_top/slew_nets.tcl
 set_max_transition [expr {$slew_limit - $near_limit}] [current_design]
-
-# Signal nets with a pin of a standard cell over the session's limit, from
-# the violators' report
-proc slew_violating_nets {file} {
-    report_check_types -max_slew -violators > $file
-    set nets [dict create]
-    set report [open $file]
-    foreach line [split [read $report] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]
-            && ![catch {get_pins $name} pin]} {
-            if {[get_property [get_cells -of_objects $pin] is_macro]} {
-                continue
-            }
-            set net [get_nets -of_objects $pin]
-            if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
-                dict set nets [get_full_name $net] $net
-            }
-        }
-    }
-    close $report
-    return $nets
-}
-
-# Standard-cell pins over the limit itself, from the same report
-proc pins_over_limit {file} {
-    set count 0
-    set report [open $file]
-    foreach line [split [read $report] \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+([0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> name slew]
-            && $slew > $::slew_limit && ![catch {get_pins $name} pin]
-            && ![get_property [get_cells -of_objects $pin] is_macro]} {
-            incr count
-        }
-    }
-    close $report
-    return $count
-}
 
 proc summary_line {label} {
     set file $::reports/slew_eco_$label.txt
@@ -152,26 +97,8 @@ dict for {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-# Each net is repaired on its placement estimate, with a margin that rises
-# until the repair changes a cell (buffers or a new size for the driver).
-set max_length [rsz::check_max_wire_length 0 false]
-proc cell_state {net} {
-    set drivers [get_pins -of_objects $net -filter "direction == output"]
-    return [list [llength [[ord::get_db_block] getInsts]] \
-        [lmap pin $drivers {get_property [get_cells -of_objects $pin] ref_name}]]
-}
-est::set_parasitics_src placement
-dict for {name net} $nets {
-    set repaired 0
-    foreach margin {25 40 55 70} {
-        set state [cell_state $net]
-        rsz::repair_net_cmd $net $max_length $margin 0
-        if {[cell_state $net] ne $state} {
-            set repaired $margin
-            break
-        }
-    }
-    puts $output "repair of $name: [expr {$repaired ? "changed at a margin of $repaired%" : "unchanged at every margin"}]"
+foreach line [repair_near_limit_nets $nets] {
+    puts $output $line
 }
 puts $output [summary_line repaired]
 set changed [changed_insts $before]
@@ -206,14 +133,10 @@ foreach inst $changed {
 }
 filler_placement $eco_fill
 check_placement -verbose
-# The ECO's routing read its database from DEF, which keeps no global
-# connection rules, so the supply pins of the new cells are connected here.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-# New guides for the nets on a changed cell's pins, then every signal and
-# clock net loses its wires and is routed again from its guides.
+# New guides for the nets on a changed cell's pins, whose wires go; the
+# router routes them and keeps every other wire.
 set renets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -228,16 +151,8 @@ dict for {name net} $renets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $output "nets with new guides: [dict size $renets] [dict keys $renets]"
+puts $output "nets routed again: [dict size $renets] [dict keys $renets]"
 global_route -end_incremental -allow_congestion
-set wires 0
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wires
-    }
-}
-puts $output "every net routed again from its guides ($wires more nets lost their wires)"
 
 detailed_route -output_drc $reports/slew_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -266,9 +181,9 @@ read_constraints
 puts $output [summary_line routed]
 
 # Vt swaps on this stage's extraction
-# Routing every net again moves hold and setup by a few ps: on the sixth
-# pass's top built in a clean checkout, hold at FF went from -0.1 ps on the
-# post-route stage's extraction to -3.5 ps here (a scan path into
+# Routing moves hold and setup by a few ps: on the sixth pass's top built
+# in a clean checkout, hold at FF went from -0.1 ps on the post-route
+# stage's extraction to -3.5 ps here (a scan path into
 # u_rd_alloc.rd_port[4]_reg/SI), and sign-off read the same. So the
 # post-route stage's hold and setup swaps run once more on this extraction,
 # with the same targets: data-path buffers to RVT, then clock leaves to SLVT
@@ -307,4 +222,4 @@ dict for {name master} $swaps {
 close $swap_file
 report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_after.txt
 close $output
-puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations, [dict size $swaps] Vt swaps"
+puts "slew_eco: [llength $changed] cells changed, [dict size $renets] nets routed again, $violations violations, [dict size $swaps] Vt swaps"

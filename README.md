@@ -313,6 +313,7 @@ asynchronous resets reach and the floorplan and scan target check. `make model` 
 | `model/` | Murphi models of the ordering protocol and the bank credit loop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules |
+| `flow/retired/` | hooks that the flow no longer runs, outside the build and CI: the top's ECO routing from the database read again as DEF, with every net routed again (`eco_route_input.tcl`, `eco_def.tcl`, `eco_route.tcl`, in `flow/rjd_top/` and run at commit 88deec2) |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
