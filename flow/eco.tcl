@@ -180,8 +180,7 @@ puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route aga
 # fourth pass's top, 1,002 hold buffers left this route short of resources
 # (GRT-0232, congestion too high) where the full route had none, so it may
 # end with overflow: the detailed router works from these guides and
-# reports what it cannot route, and the top routes every net from a new
-# global route in its routing stage anyway.
+# reports what it cannot route.
 global_route -end_incremental -allow_congestion
 
 filler_placement $fill_cells

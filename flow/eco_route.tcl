@@ -5,9 +5,9 @@
 # net then loses its wires and is routed again from its global-route guides,
 # which the first part brought up to date for the nets it changed.
 # The level's hook may instead give the database as a DEF, to be read with the
-# level's LEFs as they are now (the top does, for the bank's final abstract).
-# A DEF has no guides, so every net is then routed again from a new global
-# route.
+# level's LEFs as they are now (for a database placed on an abstract that has
+# changed since). A DEF has no guides, so every net is then routed again from
+# a new global route. Neither level's flow uses these two options now.
 
 set corners {SS FF}
 source flow/load.tcl
