@@ -48,6 +48,12 @@ $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top
 # the nets near the slew limit the slew ECO's procedures.
 FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS) flow/rjd_top/slew_nets.tcl
 
+# The ECO's routing runs again, with more nets to route, where the router
+# stops on a pin without an access point (flow/rjd_top/eco_route_retry.sh).
+FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_route_retry.sh
+$(FLOW_BUILD)/eco.odb: private FLOW_OPENROAD_RUN = flow/rjd_top/eco_route_retry.sh \
+    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
+
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
 
