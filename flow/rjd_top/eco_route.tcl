@@ -10,9 +10,14 @@ if {[file exists $eco_ripup_file]} {
     set pins [split [string trim [read $input]] \n]
     close $input
     foreach pin $pins {
-        set pin [string map {\\ {}} $pin]
+        # The database's names keep the escapes; a name without them is
+        # tried second.
         set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
         if {$inst eq "NULL"} {
             error "eco_route: no instance for $pin"
         }
