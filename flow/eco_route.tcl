@@ -7,7 +7,8 @@
 # The level's hook may instead give the database as a DEF, to be read with the
 # level's LEFs as they are now (for a database placed on an abstract that has
 # changed since). A DEF has no guides, so every net is then routed again from
-# a new global route. Neither level's flow uses these two options now.
+# a new global route. The top's hook sets eco_reroute_all; no level's flow
+# reads a DEF now.
 
 set corners {SS FF}
 source flow/load.tcl

@@ -206,15 +206,14 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_re
 lappend summary [eco_summary setup]
 
 # Nets near the slew limit
-# The ECO's routing keeps the wires of every net that this stage leaves
-# alone, so such a net's slew after it is that of this extraction, give or
-# take the post-route stage's Vt swaps. The slew ECO after the post-route
-# stage (flow/rjd_top/slew_eco.tcl) repairs every signal net with a pin
-# within 50 ps of the limit and routes the changes; the nets that are that
-# near on this extraction are repaired here already, the same way, so that
-# their changes are routed in the ECO's routing. The session's design-wide
-# limit is then lifted again, and the stage's own repairs that follow keep
-# the Liberty's limits.
+# The slew ECO after the post-route stage (flow/rjd_top/slew_eco.tcl)
+# repairs every signal net with a pin within 50 ps of the limit, and each of
+# its repairs costs a route of the whole top. The nets that are that near on
+# this extraction are repaired here already, the same way, so that their
+# changes are routed in the ECO's routing; the slew ECO is left with what
+# that routing moves near the limit. The session's design-wide limit is then
+# lifted again, and the stage's own repairs that follow keep the Liberty's
+# limits.
 source flow/rjd_top/slew_nets.tcl
 set_max_transition [expr {$slew_limit - $near_limit}] [current_design]
 set nets [slew_violating_nets $reports/eco_near_limit_before.txt]

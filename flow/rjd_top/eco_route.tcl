@@ -1,34 +1,13 @@
-# Top hook of the ECO's routing: nets on the pins where an earlier attempt
-# of this stage stopped lose their wires too
-# flow/rjd_top/eco_route_retry.sh lists each pin on which the detailed router
-# stopped with DRT-1231 (no access point) in build/LEVEL/eco_route_ripup.txt
-# and runs the stage again. The names are as the router prints them, with
-# the brackets escaped.
-set eco_ripup_file $build/eco_route_ripup.txt
-if {[file exists $eco_ripup_file]} {
-    set input [open $eco_ripup_file]
-    set pins [split [string trim [read $input]] \n]
-    close $input
-    foreach pin $pins {
-        # The database's names keep the escapes; a name without them is
-        # tried second.
-        set slash [string last / $pin]
-        set name [string range $pin 0 [expr {$slash - 1}]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            error "eco_route: no instance for $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco_route: no net on $pin"
-        }
-        set net [$iterm getNet]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco_route: [$net getName] on $pin loses its wires"
-    }
-}
+# Top hook of the ECO's routing: every net is routed again from its guides
+# The ECO stage has brought the guides of the nets it changed up to date. An
+# incremental detailed route, which keeps the other nets' wires, stopped on
+# this top with DRT-1231 (no access point) on pins of nets that the ECO had
+# not changed and whose wires were in the database, while pin access had
+# found access points for every pin: on the third pass in the router's third
+# pass (a scan flop's SE on a 37-pin net, then a scan flop's SI on a 3-pin
+# net), and on the tenth pass, on a top placed on the bank's final abstract
+# and read from its own database, 20 minutes into the first pass
+# (u_rd_return.g_port[2].data[47]_reg/SE). Routing every net again from its
+# guides has routed this top with no violation on every pass, so the ECO
+# takes every wire off and routes the whole top again.
+set eco_reroute_all 1

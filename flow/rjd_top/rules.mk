@@ -48,17 +48,11 @@ $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top
 # the nets near the slew limit the slew ECO's procedures.
 FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS) flow/rjd_top/slew_nets.tcl
 
-# The ECO's routing runs again, with more nets to route, where the router
-# stops on a pin without an access point (flow/rjd_top/eco_route_retry.sh).
-FLOW_ECO_ROUTE_INPUTS := flow/rjd_top/eco_route_retry.sh
-$(FLOW_BUILD)/eco.odb: private FLOW_OPENROAD_RUN = flow/rjd_top/eco_route_retry.sh \
-    env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
-
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
 
 # Slew ECO on the post-route database: buffers each signal net near or over
-# the slew limit, routes the nets on the changed cells' pins, and makes the
+# the slew limit, routes every net again from its guides, and makes the
 # post-route stage's hold and setup Vt swaps once more on its extraction;
 # the swaps are applied to its database as written (slew_eco_apply). The
 # post-route hook and the slew ECO share their Vt swap procedures.

@@ -1,15 +1,23 @@
 # Top slew ECO on the post-route database
-# The post-route stage can only change Vt, and its hold swaps to RVT slow
-# the edges that the swapped buffers drive. This stage therefore takes each
-# signal net that has a pin over the slew limit, or within 50 ps of it, on
-# the post-route extraction, buffers it or sizes its driver up, and places the
+# The post-route stage can only change Vt, and the ECO's routing routes
+# every net again, which moves slews. This stage therefore takes each signal
+# net that has a pin over the slew limit, or within 50 ps of it, on the
+# post-route extraction, buffers it or sizes its driver up, and places the
 # changed cells; every other cell stays where it is. The nets on the changed
-# cells' pins lose their wires and get new global-route guides, and the
-# detailed router routes them and keeps every other wire, as the ECO stage's
-# routing does. With no pin that near the limit the database is left as it
-# is. The fill is taken out and placed again in full, as in the ECO stage;
-# freeing room only around each changed cell left five buffers without a
-# legal place (DPL-0036) where the repair had put them over a bank.
+# cells' pins get new global-route guides, and every net is then routed again
+# from its guides, as the top's ECO routing does. With no pin that near the
+# limit the database is left as it is.
+#
+# Incremental detailed routes, which keep the other nets' wires, failed on
+# this top: a trial of this stage that placed all the fill again ended its
+# first pass with 414 markers and its third with 374, and one with the fill
+# placed again only around the new buffer had 228 markers 60% into its first
+# pass, on nets that it had not touched (sixth pass); the ECO's routing
+# stopped with DRT-1231 on untouched nets (third and tenth passes, see
+# flow/rjd_top/eco_route.tcl). Since every net is routed again, the fill is
+# taken out and placed again in full, as in the ECO stage; freeing room only
+# around each changed cell left five buffers without a legal place (DPL-0036)
+# where the repair had put them over a bank.
 
 set corners {SS FF}
 source flow/load.tcl
@@ -44,13 +52,13 @@ foreach cell $fill_cells {
 }
 
 # Nets near the limit
-# A net routed again moves its edge: when this stage routed every net again
-# from its guides (seventh pass, clean checkout), net18805 (place18807, four
-# loads) went from 276.9 ps to 334.2 ps with the session's limit, and
-# 321.8 ps at sign-off after the finish hook made its driver SLVT, so that
-# sign-off's electrical check failed on its four loads. So each signal net
-# with a pin within 50 ps of the limit on the extraction is repaired, not
-# only those over it (flow/rjd_top/slew_nets.tcl).
+# A net routed again moves its edge: on the seventh pass's top built in a
+# clean checkout, net18805 (place18807, four loads) went from 276.9 ps to
+# 334.2 ps with the session's limit, and 321.8 ps at sign-off after the
+# finish hook made its driver SLVT, so that sign-off's electrical check
+# failed on its four loads. So each signal net with a pin within 50 ps of
+# the limit on the extraction is repaired, not only those over it
+# (flow/rjd_top/slew_nets.tcl).
 source flow/rjd_top/slew_nets.tcl
 set_max_transition [expr {$slew_limit - $near_limit}] [current_design]
 
@@ -135,8 +143,8 @@ filler_placement $eco_fill
 check_placement -verbose
 global_connect
 
-# New guides for the nets on a changed cell's pins, whose wires go; the
-# router routes them and keeps every other wire.
+# New guides for the nets on a changed cell's pins, then every signal and
+# clock net loses its wires and is routed again from its guides.
 set renets {}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -151,8 +159,16 @@ dict for {name net} $renets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts $output "nets routed again: [dict size $renets] [dict keys $renets]"
+puts $output "nets with new guides: [dict size $renets] [dict keys $renets]"
 global_route -end_incremental -allow_congestion
+set wires 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts $output "every net routed again from its guides ($wires more nets lost their wires)"
 
 detailed_route -output_drc $reports/slew_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [drt::detailed_route_num_drvs]
@@ -222,4 +238,4 @@ dict for {name master} $swaps {
 close $swap_file
 report_check_types -max_slew -max_capacitance -violators > $reports/slew_eco_after.txt
 close $output
-puts "slew_eco: [llength $changed] cells changed, [dict size $renets] nets routed again, $violations violations, [dict size $swaps] Vt swaps"
+puts "slew_eco: [llength $changed] cells changed, every net routed again, $violations violations, [dict size $swaps] Vt swaps"

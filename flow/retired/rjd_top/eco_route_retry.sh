@@ -1,13 +1,15 @@
 #!/bin/bash
-# Top ECO routing, run again where the detailed router stops on a pin
+# Retired (ran at commit 02fbfa9, where make's rule for eco.odb called it):
+# top ECO routing, run again where the detailed router stops on a pin
 # without an access point
 #   flow/rjd_top/eco_route_retry.sh OPENROAD-COMMAND...
 # The router can stop with DRT-1231 on a pin of a net that the ECO did not
 # change, whose wires it keeps (tenth pass: g_port[2].data[47]_reg/SE of
 # u_rd_return, 20 minutes into its first pass). Each time it does, the pin
 # is added to build/LEVEL/eco_route_ripup.txt and the stage runs again; the
-# top's hook (flow/rjd_top/eco_route.tcl) takes the wires off every net on
-# a listed pin, so that the router routes those nets from their guides too.
+# top's hook (eco_route_incremental.tcl here, then flow/rjd_top/eco_route.tcl)
+# takes the wires off every net on a listed pin, so that the router routes
+# those nets from their guides too.
 # Each attempt keeps its own log; at most eight attempts.
 set -u
 build=build/${LEVEL:?}
