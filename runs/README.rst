@@ -109,4 +109,7 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-24  rjd_top     8th run, post-route  -3.1 ps     -3.1 ps    +1.7 ps    n/a         0         n/a    7,082       eighth-pass.rst
 12-24  rjd_bank    make, sign-off, 9th  +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       ninth-pass.rst
 12-24  rjd_top     9th, global route    -182.2 ps   -366.5 ps  -21.6 ps   0           n/a       n/a    7,020       ninth-pass.rst
+12-24  rjd_top     10th, route          -193.0 ps   -386.8 ps  -1.8 ps    n/a         0         n/a    7,116       tenth-pass.rst
+12-24  rjd_top     10th, ECO repair     +17.0 ps    n/a        +5.0 ps    n/a         n/a       n/a    n/a         tenth-pass.rst
+12-24  rjd_top     10th, ECO route      n/a         n/a        n/a        n/a         DRT-1231  n/a    n/a         tenth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

@@ -10,12 +10,14 @@ transmit-path bus crosses the block through two pipeline stages.
 
 ![Placed top level: eight bank partitions in two rows, the centre spine and the band between the rows](doc/images/rjd_top_place.png)
 
-**Status: not signed off.** The top's RTL changed after its last layout:
+**Status: not signed off.** The top's RTL changed after its last sign-off:
 the resets now reach every multi-bit register only at a clock edge, and the
 `STATUS` job count clears in the edge that ends the PPDU (ninth pass,
-runs/ninth-pass.rst). The top at the current RTL has been taken to global
-route only, and every top layout, sign-off and flat-timing figure below is
-that of the RTL before the change. The bank's RTL is unchanged.
+runs/ninth-pass.rst). The top at the current RTL is routed with no
+violation and its ECO's repair has run (tenth pass, runs/tenth-pass.rst);
+the ECO's routing, the post-route stages, sign-off and flat timing of it
+have not been run to the end. Every top sign-off and flat-timing figure
+below is that of the RTL before the change. The bank's RTL is unchanged.
 
 The bank partition is signed off (SIGNOFF
 PASS, third and fourth pass, and in the sixth pass's clean `make signoff`).
@@ -74,7 +76,7 @@ Each figure names the run that made it; the records are in `runs/`.
 | Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-scan` |
 | No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), seventh pass (clean checkout) as on the sixth, fifth, fourth and third; top at the current RTL on its synthesized netlist, ninth pass | `make LEVEL=... check-reset` |
 | Registers that the asynchronous reset assertion reaches (functional mode) | the listed single-bit registers and reset stages only | 42 data pins and 4 clear pins, all listed, on the synthesized top at the current RTL (ninth pass); 1,432 before the change | `make check-reset-reach` (runs/ninth-pass.rst) |
-| Detailed route | no violation | eighth pass, new machine, one `make signoff` run: bank 0 (stage 67 min) and 0 after its ECO (27 min), top 0 (59 min) and 0 after its ECO (60 min); stopped in the slew ECO's route (runs/eighth-pass.rst). Seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+| Detailed route | no violation | tenth pass, top at the current RTL: 0 after 2 h 18 min (eight router passes, route stage 9,867 s) on a machine about 2.2 times slower; its ECO's incremental route stopped with DRT-1231 (runs/tenth-pass.rst). eighth pass, new machine, one `make signoff` run: bank 0 (stage 67 min) and 0 after its ECO (27 min), top 0 (59 min) and 0 after its ECO (60 min); stopped in the slew ECO's route (runs/eighth-pass.rst). Seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. On the fourth pass it ran from an empty
@@ -288,6 +290,15 @@ again with the same figures, and the top at the new RTL reached global
 route with no overflow (setup -182.2 ps on the scan inputs into bank 0,
 hold -21.6 ps); it has not been routed or signed off.
 
+A tenth pass (runs/tenth-pass.rst) routed the top at the current RTL with
+no violation (2 h 18 min of detailed route on this machine) and ran its ECO's
+repair, which now also repairs the nets within 50 ps of the slew limit.
+An incremental ECO route, meant to spare the two full reroutes that the
+top's flow makes after its routing stage, stopped with DRT-1231 on a pin of
+a net that the ECO had not changed, as on the third pass; the ECO routing
+and the slew ECO still route every net again from their guides, now from the
+database itself rather than from DEF. With the stopped net routed too, a second attempt stopped again with DRT-1231 on another untouched pin in the router's third pass.
+
 ## Tools
 
 The project needs the machine's `signoff` command (sign-off checks), Yosys
@@ -313,7 +324,7 @@ asynchronous resets reach and the floorplan and scan target check. `make model` 
 | `model/` | Murphi models of the ordering protocol and the bank credit loop |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make rules |
-| `flow/retired/` | hooks that the flow no longer runs, outside the build and CI: the top's ECO routing from the database read again as DEF, with every net routed again (`eco_route_input.tcl`, `eco_def.tcl`, `eco_route.tcl`, in `flow/rjd_top/` and run at commit 88deec2) |
+| `flow/retired/` | hooks that the flow no longer runs, outside the build and CI: the top's ECO routing from the database read again as DEF (`eco_route_input.tcl`, `eco_def.tcl`, run at commit 88deec2), and its incremental ECO routing run again after a DRT-1231 stop (`eco_route_retry.sh`, `eco_route_incremental.tcl`, run at commit 02fbfa9) |
 | `scripts/` | the project's own checks and helpers |
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, review table |
