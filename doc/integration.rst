@@ -65,10 +65,10 @@ forget theirs at the same moment.
 
 Going into either reset, only the readies and valids at the ports follow the
 asynchronous fall. Every other register takes the reset at a clock edge, two
-edges later, so a ``STATUS`` or counter read during a core reset returns
-either the value from before the reset or the reset value, and a PPDU that
-starts during an AXI4-Lite reset runs with either the configuration from
-before the reset or the reset values.
+edges later, so a ``STATUS`` or counter read during a core reset never
+returns a mixture of old and reset bits, and a PPDU that starts during an
+AXI4-Lite reset runs with either the configuration from before the reset or
+the reset values.
 
 Counting the first rising edge of ``clk`` at which ``rst_n`` is high as edge
 1, the core's readies rise at edge 21 and the first handshake is taken at edge

@@ -385,7 +385,10 @@ wrap at 2\ :sup:`32`. A counter shows an event one to three core cycles
 after it happens at the port (descriptors 1, credits and port handshakes 2,
 credit errors 3). The AXI4-Lite side reads the counters as levels, so a read
 returns the value of some core cycle within the two core cycles before the
-read handshake's ``axi_clk`` edge. ``STATUS`` and the counters read 0 (with
-bit 0 of ``STATUS`` set) while the core is in reset. The configuration
-registers are reset only by ``axi_rst_n``; the core takes ``ENGINE_SLOTS`` at
-core reset and at each PPDU start, and ``CONTROL`` in every cycle.
+read handshake's ``axi_clk`` edge. ``STATUS`` and the counters take their
+reset values (0, with bit 0 of ``STATUS`` set) at the second ``clk`` edge
+after the first one that sees ``rst_n`` low, or after a shorter pulse, and
+keep them until the core leaves reset. Until that edge they count as before, a
+job handshake at that first edge included. The configuration registers are
+reset only by ``axi_rst_n``; the core takes ``ENGINE_SLOTS`` at core reset and
+at each PPDU start, and ``CONTROL`` in every cycle.

@@ -367,11 +367,12 @@ only single-bit registers at once: the port readies and valids
 are low from the first edge that sees ``rst_n`` low, and the reset hold
 registers. Every other register of the top's units takes its reset from
 ``unit_srst_n_q``, two edges later, like the banks. Between the two, the units
-finish what was taken before the reset, and nothing new enters since the
-readies are low. A commit in the cycle before a bank's first edge that sees
-``srst_n`` low is still reported on ``wr_done``, and no SRAM write is made
-after it. The two stages are scan flops, so in ``test_mode`` scan patterns
-control the units' reset through them.
+go on with what was taken up to the first edge that sees ``rst_n`` low, and
+nothing enters after it, since the readies are low. A commit in the cycle
+before a bank's first edge that sees ``srst_n`` low is still reported on
+``wr_done``, and no SRAM write is made after it. The two stages are scan
+flops, so in ``test_mode`` scan patterns control the units' reset through
+them.
 
 The AXI4-Lite side is built the same way. Its handshake registers follow the
 synchronizer output at once, and the configuration registers, which the core

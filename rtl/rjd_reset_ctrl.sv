@@ -24,8 +24,8 @@ module rjd_reset_ctrl #(
     end
   end
 
-  // The synchronizer output is gated in as well, so the reset reaches every register at the
-  // first edge that sees rst_n low rather than one edge later through the hold register.
+  // The synchronizer output is gated in as well, so core_rst_n falls at once and the port
+  // readies and valids are low from the first edge that sees rst_n low.
   assign core_rst_n = released & sync_rst_n;
 
 endmodule
