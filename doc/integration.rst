@@ -224,12 +224,11 @@ Open items
 The block is not signed off. The bank partition is signed off (SIGNOFF
 PASS, ``runs/third-pass.rst``, and again from an empty build folder in
 ``runs/fourth-pass.rst`` and ``runs/sixth-pass.rst``). The top's RTL has
-changed since its last layout (the reset assertion and the ``STATUS`` job
-count, ``runs/ninth-pass.rst``). The top at the current RTL is routed with
-no violation and its ECO's repair has run (``runs/tenth-pass.rst``), but its
-ECO routing, post-route stages, sign-off and flat timing have not been run
-to the end. The layout described next is that of the RTL before the
-change. The top as ``make`` built it from a clean checkout is described
+changed since its last sign-off (the reset assertion and the ``STATUS`` job
+count, ``runs/ninth-pass.rst``). The top at the current RTL has been built
+to GDS with no router violation (``runs/tenth-pass.rst``,
+``runs/eleventh-pass.rst``), but its full sign-off has not been run. The
+signed-off layout described next is that of the RTL before the change. The top as ``make`` built it from a clean checkout is described
 in ``runs/seventh-pass.rst``. Its sign-off run (sign-off of the second rebuild) is SIGNOFF OPEN: 27 checks
 pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF, both
 modes), electrical, clocks (port skew 39.6 ps at SS), routing and LVS, and

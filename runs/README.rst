@@ -112,4 +112,8 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-24  rjd_top     10th, route          -193.0 ps   -386.8 ps  -1.8 ps    n/a         0         n/a    7,116       tenth-pass.rst
 12-24  rjd_top     10th, ECO repair     +17.0 ps    n/a        +5.0 ps    n/a         n/a       n/a    n/a         tenth-pass.rst
 12-24  rjd_top     10th, ECO route      n/a         n/a        n/a        n/a         DRT-1231  n/a    n/a         tenth-pass.rst
+12-24  rjd_bank    11th, ECO rebuilt    +8.4 ps     0          +5.1 ps    n/a         0         n/a    2,576       eleventh-pass.rst
+12-25  rjd_top     11th, ECO route      -21.9 ps    -21.9 ps   +0.7 ps    n/a         0         n/a    7,202       eleventh-pass.rst
+12-25  rjd_top     11th, post-route     -18.5 ps    -18.5 ps   +2.4 ps    n/a         0         n/a    7,202       eleventh-pass.rst
+12-25  rjd_top     11th, finish         -17.1 ps    -17.1 ps   +3.4 ps    n/a         0         n/a    7,218       eleventh-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================

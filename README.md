@@ -13,11 +13,16 @@ transmit-path bus crosses the block through two pipeline stages.
 **Status: not signed off.** The top's RTL changed after its last sign-off:
 the resets now reach every multi-bit register only at a clock edge, and the
 `STATUS` job count clears in the edge that ends the PPDU (ninth pass,
-runs/ninth-pass.rst). The top at the current RTL is routed with no
-violation and its ECO's repair has run (tenth pass, runs/tenth-pass.rst);
-the ECO's routing, the post-route stages, sign-off and flat timing of it
-have not been run to the end. Every top sign-off and flat-timing figure
-below is that of the RTL before the change. The bank's RTL is unchanged.
+runs/ninth-pass.rst). The top at the current RTL has been built to GDS by
+`make LEVEL=rjd_top THREADS=8 gds`, with no router violation in its
+routing, ECO routing and slew ECO (tenth and eleventh pass,
+runs/tenth-pass.rst, runs/eleventh-pass.rst). On it sign-off's slack and
+electrical checks pass (setup +15.7 ps at SS, hold +3.4 ps at FF), and so do
+flat timing (34 of 34) and the project's checks, but its full sign-off has
+not been run, so it is not signed off. Every top sign-off and flat-timing figure below is that of the RTL
+before the change, except where a row names the eleventh pass. The bank's
+RTL is unchanged, and its ECO rebuilt at the current flow gave the same
+database byte for byte (eleventh pass).
 
 The bank partition is signed off (SIGNOFF
 PASS, third and fourth pass, and in the sixth pass's clean `make signoff`).
@@ -42,7 +47,7 @@ ECO's repair before its reroute. It was stopped there, before the top's
 sign-off, so one run of this flow to its end has still not been made
 (runs/eighth-pass.rst).
 
-![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture, reduced)](doc/images/rjd_top_routed.png)
+![Routed top level: the eight banks under the M8 and M9 mesh, the spine and the band (the finish stage's picture of the top at the current RTL, eleventh pass, reduced)](doc/images/rjd_top_routed.png)
 
 ![Routed bank partition after the third pass's ECO, signed off: the two SRAMs at the sides, the logic between them and the 724 pins along the north edge (finish stage's picture)](doc/images/rjd_bank_routed.png)
 
@@ -55,9 +60,9 @@ Each figure names the run that made it; the records are in `runs/`.
 | Bank sign-off | SIGNOFF PASS | PASS: 27 checks pass, none pending, setup +8.3 ps, hold +3.6 ps, 18,405 cells, 11.49 mW (eighth pass, inside `make signoff` from an empty build folder on a new machine, the same figures as the fifth pass's clone and the sixth pass's clean run). Fourth pass: PASS, 28 checks, every figure as on the third pass (PASS on the third pass, OPEN on the first two) | `signoff run signoff/rjd_bank.toml`, runs/eighth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Top sign-off | SIGNOFF PASS | OPEN on drc M4.W.3 alone (tool: row), 27 checks pass, on the top that the committed flow builds from a clean checkout (seventh pass, second rebuild). Seventh pass, first rebuild: FAIL on electrical (4 pins at 321.8 ps), clocks (port skew 46.1 ps early) and record, slack met. `make signoff` from a clean checkout (sixth pass, commit 3c25a65): FAIL on slack (setup -0.96 ps, hold -3.5 ps at FF), clocks (port skew 44.66 ps) and record, drc open. Sixth pass, top in the main build folder: OPEN on drc alone, 28 checks pass. Fifth pass: 27 checks pass, electrical failed on one slew pin. Fourth pass: OPEN on equiv and drc. Third pass, last run: OPEN on drc alone | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Bank setup at SS, hold at FF, extracted | >= 0 | +6.4 ps, +4.5 ps (third pass; +8.4 and +0.7 ps before) | bank sign-off, runs/third-pass.rst |
-| Top setup at SS, hold at FF, extracted | >= 0 | seventh pass, clean checkout: setup +4.1 ps at SS, hold +2.4 ps at FF, met in both modes; no slew pin over the limit (worst 302.6 ps). Sixth pass, main build folder: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Flat timing, both levels, SS and FF | met | seventh pass, clean checkout: 34 of 34, setup +4.1 ps at SS, hold +6.1 ps at SS and +2.4 ps at FF, boundary setup +66.1 ps and hold +23.6 ps. Sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
-| Bank clock residual at the bank pins | 20 ps or less | seventh pass, clean checkout: met in both modes, largest -10.7 ps at SS (axi_clk) and +11.9 ps at FF (`g_bank[1]`). Sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
+| Top setup at SS, hold at FF, extracted | >= 0 | eleventh pass, top at the current RTL, sign-off's slack and electrical checks alone (not a full sign-off, `--only slack,electrical,clocks --out build/signoff-top-quick`): both PASS, setup +15.7 ps at SS, hold +3.4 ps at FF, met in both modes; no slew pin over the limit (worst 298.3 ps). Before the RTL change, seventh pass, clean checkout: setup +4.1 ps at SS, hold +2.4 ps at FF, met in both modes; no slew pin over the limit (worst 302.6 ps). Sixth pass, main build folder: setup +24.8 ps at SS, hold +0.75 ps at FF and +6.8 ps at SS, met in both modes; no slew pin over the limit. Fifth pass: setup +24.5 ps at SS, hold +0.4 ps at FF and +6.2 ps at SS, met in both modes; one slew pin over the limit (327.3 ps on `bus_data[492]`). Fourth pass: setup +0.1 ps at SS, hold +0.1 ps at FF and +2.9 ps at TT, met in both modes; no slew pin over the limit (worst 315.9 ps). The same top before the post-route hold step: hold -0.7 ps at FF on two input paths. Third pass: setup +1.5 ps, hold +0.6 ps | `signoff run signoff/rjd_top.toml -j 8 --record`, runs/eleventh-pass.rst, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Flat timing, both levels, SS and FF | met | eleventh pass, top at the current RTL: 34 of 34, setup +11.9 ps at SS, hold +15.3 ps at SS and +3.4 ps at FF, boundary setup +83.7 ps and hold +28.4 ps. Before the RTL change, seventh pass, clean checkout: 34 of 34, setup +4.1 ps at SS, hold +6.1 ps at SS and +2.4 ps at FF, boundary setup +66.1 ps and hold +23.6 ps. Sixth pass (twice, before and after the rebuild, the same figures): met in both modes, 34 of 34 checks pass, setup +10.0 ps at SS, hold +6.8 ps at SS and +0.8 ps at FF, boundary setup +68.5 ps and hold +36.2 ps; the session now reads the top SDC as the top's sign-off does (port budgets from the top's registers, clock gates open in shift). Fifth pass, with the earlier session: missed in the shift mode, hold -0.7 ps at SS and -3.4 ps at FF on three input paths into the read ports' `held_addr` registers (met at sign-off); functional mode met, setup +10.0 ps, hold +8.3 ps at SS and +0.4 ps at FF; 29 of 32 checks pass. Fourth pass: setup +2.5 ps at SS, hold +3.4 ps at SS and +0.1 ps at FF, boundary setup +29.6 ps and hold +27.9 ps, met in both modes, 32 of 32 checks pass (third pass: setup +10.5 ps, hold +0.7 ps) | `make flat-timing FLAT_CORNERS="SS FF"`, runs/eleventh-pass.rst, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst |
+| Bank clock residual at the bank pins | 20 ps or less | eleventh pass, top at the current RTL: met in both modes, -9.2 to -1.3 ps at SS and +5.1 to +11.1 ps at FF. Before the RTL change, seventh pass, clean checkout: met in both modes, largest -10.7 ps at SS (axi_clk) and +11.9 ps at FF (`g_bank[1]`). Sixth pass: met in both modes, -1.8 to +2.4 ps at SS and +3.9 to +16.4 ps at FF (axi_clk -16.2 ps at SS); the shift mode now times every flop. Fifth pass: met in the functional mode (-15.9 to +4.0 ps at SS, +1.0 to +17.7 ps at FF), missed in shift at FF (+22.0 ps at `g_bank[1]`). Fourth pass: met, -4.3 to -0.6 ps at SS and +1.8 to +18.6 ps at FF in the functional mode, -13.6 to -10.2 ps at SS and -3.2 to +14.0 ps at FF in shift, with three east-branch buffers made RVT by the post-route balance. Third pass, last top: missed (-31.3 ps at SS, +21.0 ps at FF, -52.2 ps in shift) | `make flat-timing`, runs/eleventh-pass.rst, runs/seventh-pass.rst, runs/sixth-pass.rst, runs/fifth-pass.rst, runs/fourth-pass.rst, runs/third-pass.rst |
 | Static IR drop | bank 1%, top 2% | bank 0.46% VDD and 0.24% VSS fed at the top's mesh landings (third pass); top 1.51% VDD and 1.50% VSS at the stated bump array (seventh, sixth, fifth and fourth pass; 1.51% and 1.50% on the third and second; 2.95% and 40.4% on the first) | sign-off ir, runs/third-pass.rst |
 | Power on the workload | reported | bank 11.50 mW (SRAMs 6.47 mW, estimate; third pass); top 131.9 mW with the eight banks at 11.5 mW each (seventh pass, clean checkout); 131.1 mW (sixth, fifth, fourth and third pass; 130.9 mW on the second) | sign-off power |
 | Routing and DRC | clean | bank 0 router markers, DRC 0 beyond the stock block's (third pass); top, seventh pass (clean checkout): 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass rebuilt: 0 router markers, sign-off routing passes, DRC M4.W.3 only (1,138, the tool: row); sixth pass, first build: sign-off's routing and DRC checks found 19,805 Min_Area/M2, 33,002 V1.M2.EN.2 and more, where the database lost the router's patches (fixed in the flow); earlier tops 0 router markers; DRC on the third and fourth pass: M4.W.3 only (1,138, all over the SRAMs, pending as a tool limit, tried again with signoff 1.6d) | sign-off routing, drc |
@@ -69,14 +74,14 @@ Each figure names the run that made it; the records are in `runs/`.
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20 at the current RTL (ninth pass), bank 29 of 30 and 20 of 20; both survivors proved equivalent under legal stimulus | sign-off mutants, `make formal` (runs/mutants.rst, runs/ninth-pass.rst) |
 | Protocol models | no error, deadlock or time-out | pass (12.7 M and 286 k states) | `make model` |
 | Outline | about 2:1, from 54% bank utilization | 479.52 x 239.76 um, 114,969.7 um2 (2.00:1); bank 88.128 x 91.26 um | `make LEVEL=rjd_top floorplan` |
-| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 15.1% of the core beside the banks (seventh pass, clean checkout; 14.9% on the sixth; 14.8% on the fifth, 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
+| Utilization | bank 54% at floorplan | bank 52.8% placed, 58.0% after the ECO (third and fourth pass); top 15.3% of the core beside the banks at the current RTL (eleventh pass); 15.1% (seventh pass, clean checkout; 14.9% on the sixth; 14.8% on the fifth, 14.9% on the fourth, 14.8% on the third) | `make LEVEL=... check-targets` |
 | Plain channels | <= 12 um | 9.936 um | `make LEVEL=rjd_top check-targets` |
 | Port sides | as the interface | all 2,000 top pins and 724 bank pins on their edges | `make LEVEL=... check-targets`, `ci-floorplan-check` |
-| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top 0.5% (seventh pass, clean checkout, 238 of 51,122, and 40 RVT cells: three clock buffers and 37 hold-path buffers; sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
-| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops), top 5 chains (7,542 to 7,551 and 50), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-scan` |
-| No unknown control output after reset (four-state, final netlists) | none | pass, bank and top (21 outputs), seventh pass (clean checkout) as on the sixth, fifth, fourth and third; top at the current RTL on its synthesized netlist, ninth pass | `make LEVEL=... check-reset` |
+| Vt mix | SLVT <= 32% of cells | bank 0.2% (31 of 18,382, fourth pass as third), top at the current RTL 0.4% (229 of 51,912, eleventh pass), top 0.5% (seventh pass, clean checkout, 238 of 51,122, and 40 RVT cells: three clock buffers and 37 hold-path buffers; sixth pass, 237 of 50,031; fifth pass 236 of 49,989; 7 more cells are RVT: three bank clock buffers and four hold-path buffers; fourth pass 0.4%) | `make LEVEL=... check-targets` |
+| Scan shift through every chain, final netlists | pattern out after the chain's length | bank 4 chains (675 to 676 flops); top at the current RTL 5 chains (7,542 to 7,551 and 51 flops), eleventh pass; before the RTL change 5 chains (7,542 to 7,551 and 50), seventh pass (clean checkout) as on the sixth, fifth, fourth and third | `make LEVEL=... check-scan` |
+| No unknown control output after reset (four-state, final netlists) | none | top at the current RTL: pass, 21 outputs on its final netlist (eleventh pass); pass, bank and top (21 outputs), seventh pass (clean checkout) as on the sixth, fifth, fourth and third; top at the current RTL on its synthesized netlist, ninth pass | `make LEVEL=... check-reset` |
 | Registers that the asynchronous reset assertion reaches (functional mode) | the listed single-bit registers and reset stages only | 42 data pins and 4 clear pins, all listed, on the synthesized top at the current RTL (ninth pass); 1,432 before the change | `make check-reset-reach` (runs/ninth-pass.rst) |
-| Detailed route | no violation | tenth pass, top at the current RTL: 0 after 2 h 18 min (eight router passes, route stage 9,867 s) on a machine about 2.2 times slower; its ECO's incremental route stopped with DRT-1231 (runs/tenth-pass.rst). eighth pass, new machine, one `make signoff` run: bank 0 (stage 67 min) and 0 after its ECO (27 min), top 0 (59 min) and 0 after its ECO (60 min); stopped in the slew ECO's route (runs/eighth-pass.rst). Seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
+| Detailed route | no violation | eleventh pass, top at the current RTL: ECO routing 0 after 2 h 19 min, slew ECO routing 0 after 2 h 9 min (eight router passes each), bank's ECO rebuilt 0 (runs/eleventh-pass.rst). Tenth pass, top at the current RTL: 0 after 2 h 18 min (eight router passes, route stage 9,867 s) on a machine about 2.2 times slower; its ECO's incremental route stopped with DRT-1231 (runs/tenth-pass.rst). eighth pass, new machine, one `make signoff` run: bank 0 (stage 67 min) and 0 after its ECO (27 min), top 0 (59 min) and 0 after its ECO (60 min); stopped in the slew ECO's route (runs/eighth-pass.rst). Seventh pass, clean checkout: ECO route 0 after 59 min, slew ECO (194 nets repaired) 0 after 66 min (runs/seventh-pass.rst). Sixth pass, the top's slew ECO routing every net again from its guides: 0 after 63 min (runs/sixth-pass.rst). Fifth pass, top rebuilt: 0 after 60 min and 57 min in the ECO's full reroute (runs/fifth-pass.rst). Fourth pass, on a faster machine at 8 threads: bank 0 after 49 min and 23 min in its ECO, top 0 after 55 min and 52 min in the ECO's full reroute. Earlier: bank 2 h 18 min (third pass), top 1 h 44 min to 2 h 38 min | runs/fourth-pass.rst, runs/third-pass.rst |
 
 `make signoff` builds both levels from a clean checkout to GDS and runs the
 sign-off and the project's checks. On the fourth pass it ran from an empty
@@ -298,6 +303,21 @@ top's flow makes after its routing stage, stopped with DRT-1231 on a pin of
 a net that the ECO had not changed, as on the third pass; the ECO routing
 and the slew ECO still route every net again from their guides, now from the
 database itself rather than from DEF. With the stopped net routed too, a second attempt stopped again with DRT-1231 on another untouched pin in the router's third pass.
+
+An eleventh pass (runs/eleventh-pass.rst) ran the rest of the top's flow at
+the current RTL: the ECO's repair gave the tenth pass's result again, its
+routing of every net had no violation after 2 h 19 min, the post-route stage
+swapped 5 cells, and the slew ECO repaired 43 nets within 50 ps of the slew
+limit (25 resized drivers, 74 buffers) and routed every net again with no
+violation after 2 h 9 min; finish and GDS followed. The flow's own figures
+on the final database are setup -17.1 ps (the scan input into bank 0,
+which sign-off times only in shift) and hold +3.4 ps at FF. Sign-off's slack
+and electrical checks, run alone, pass (setup +15.7 ps at SS, hold +3.4 ps
+at FF, worst slew 298.3 ps), as do flat timing (34 of 34, bank clock
+residual -9.2 to +11.1 ps) and `make LEVEL=rjd_top checks`. The bank's ECO,
+rebuilt at the current flow in a scratch clone, gave its `eco.odb` byte for
+byte, so no later bank stage changed. The top's full sign-off (about
+1 h 30 min here) was not run within the pass.
 
 ## Tools
 
