@@ -66,7 +66,7 @@ if [ $failed -gt 0 ]; then
     finish
 fi
 mkdir -p $work
-rm -f $work/summary.txt $work/{SS,FF,TT}_{func,shift}{.txt,.log,_setup.rpt,_hold.rpt,_boundary_in.rpt,_boundary_out.rpt}
+rm -f $work/summary.txt $work/{SS,FF,TT}_{func,shift}{.txt,.log,_setup.rpt,_hold.rpt,_boundary_in.rpt,_boundary_out.rpt,_electrical.rpt}
 
 # Sessions, at most four at a time
 sessions=4
@@ -123,9 +123,9 @@ for corner in "${corners[@]}"; do
         while read -r status name text; do
             result "$status" "$run $name" "$text"
         done < <(grep -E '^(PASS|FAIL|NOTE) ' $summary)
-        row=$(printf "%-6s %-6s %9s %11s %9s %11s %9s %9s" $corner $mode \
+        row=$(printf "%-6s %-6s %9s %11s %9s %11s %9s %9s %6s" $corner $mode \
             "$(figure setup_wns)" "$(figure setup_tns)" "$(figure hold_wns)" "$(figure hold_tns)" \
-            "$(figure boundary_setup_wns)" "$(figure boundary_hold_wns)")
+            "$(figure boundary_setup_wns)" "$(figure boundary_hold_wns)" "$(figure slew_violations)")
         for name in residual_bank{0..7} residual_axi_clk; do
             row+=$(printf " %7s" "$(figure $name)")
         done
@@ -144,10 +144,10 @@ done
     fi
     echo "Residuals are the mean late clock arrival at each bank's flops (bank0 to bank7 for g_bank[0] to g_bank[7])"
     echo "and at the top's axi_clk flops (its source latency included), less that at the top's own clk flops."
-    echo "The limit is 20 ps either way."
+    echo "The limit is 20 ps either way. slew counts the pins, in the top and inside the banks, over their slew limit."
     echo
-    header=$(printf "%-6s %-6s %9s %11s %9s %11s %9s %9s" corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
-        "bnd setup" "bnd hold")
+    header=$(printf "%-6s %-6s %9s %11s %9s %11s %9s %9s %6s" corner mode "setup WNS" "setup TNS" "hold WNS" "hold TNS" \
+        "bnd setup" "bnd hold" slew)
     for bank in {0..7}; do
         header+=$(printf " %7s" bank$bank)
     done

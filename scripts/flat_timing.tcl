@@ -292,6 +292,57 @@ foreach side {max min} {
     }
 }
 
+# Slew and capacitance across the levels
+# The bank's Liberty views give its pins no slew or capacitance limit, so the
+# top's sign-off judges no edge at a bank pin. Here the banks' own cells are
+# in the netlist, so every pin, a bank's first cells behind its inputs among
+# them, is held to its Liberty limit and the SDC's. Pins over a limit are
+# counted by level and the worst is named.
+proc electrical_violations {file} {
+    set counts [dict create]
+    set worst [dict create]
+    set section ""
+    set input [open $file]
+    foreach line [split [read $input] \n] {
+        if {[regexp {^max (slew|capacitance)$} $line -> section]} continue
+        if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
+            if {$section eq ""} {
+                error "violation outside a section in $file: $line"
+            }
+            set level [bank_of $name]
+            dict incr counts "$section [expr {$level eq "top" ? "top" : "banks"}]"
+            dict incr counts $section
+            if {![dict exists $worst $section] || $slack < [lindex [dict get $worst $section] 3]} {
+                dict set worst $section [list $name $limit $value $slack]
+            }
+        } elseif {[regexp {VIOLATED} $line]} {
+            error "unparsed violation line in $file: $line"
+        }
+    }
+    close $input
+    return [list $counts $worst]
+}
+
+set file ${output}_electrical.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 1 > $file
+lassign [electrical_violations $file] counts worst
+foreach section {slew capacitance} {
+    set total [expr {[dict exists $counts $section] ? [dict get $counts $section] : 0}]
+    figure ${section}_violations $total
+    if {!$total} {
+        result PASS max_$section "no pin over its limit"
+        continue
+    }
+    set parts {}
+    foreach level {banks top} {
+        if {[dict exists $counts "$section $level"]} {
+            lappend parts "[dict get $counts "$section $level"] in the $level"
+        }
+    }
+    lassign [dict get $worst $section] name limit value slack
+    result FAIL max_$section "$total pins over their limit ([join $parts {, }]), worst $name at $value against $limit"
+}
+
 # Clock arrivals at the flops
 # Each flop's late arrival of the rising edge, as in the top's own bank clock
 # report, so the axi_clk figures include its late source latency. Flops that
