@@ -55,6 +55,14 @@ close $input
 report_check_types -max_slew -violators > $reports/finish_slew_after.txt
 puts "finish: [llength $finish_swaps] slew drivers made SLVT"
 
+# Port register skew, by Vt alone, on the same extraction
+source flow/rjd_top/port_skew.tcl
+set skew_corners $corners
+set output [open $reports/finish_port_skew.txt w]
+set skew_swaps [port_skew_by_groups $output 40.0 6]
+close $output
+puts "finish: [expr {[llength $skew_swaps] / 2}] clock cells changed for port skew"
+
 # The slew ECO stage places RVT fill beside RVT cells, and the netlist leaves
 # that fill out as it does the rest.
 foreach cell $fill_cells {

@@ -48,6 +48,9 @@ $(FLOW_BUILD)/reports/final_bank_clock.txt: $(FLOW_BUILD)/final.odb flow/rjd_top
 # the nets near the slew limit the slew ECO's procedures.
 FLOW_ECO_INPUTS := $(FLOW_CTS_INPUTS) flow/rjd_top/slew_nets.tcl
 
+# The finish hook's port register skew step
+FLOW_FINISH_INPUTS := flow/rjd_top/port_skew.tcl flow/rjd_top/bank_clock.tcl flow/clock_report.tcl
+
 # The synthesis hook names the scoreboard's array flip-flops after the RTL.
 FLOW_SYNTH_INPUTS := flow/rjd_top/register_names.tcl
 
