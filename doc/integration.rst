@@ -9,10 +9,9 @@ say what the chip must provide to the block and what it must keep to. The
 ports and registers are specified in *Interface of rjd_top*, and the design in
 *Specification of hawkfish-rjd*.
 
-The block is placed at full size at both levels, but it is not routed or
-signed off yet. The outline and pins below are as built. The budgets are
-those of the constraints, still to be confirmed by flat timing, and most of
-the views listed at the end do not exist yet.
+The block is built to GDS at both levels. The bank partition is signed
+off; the top is not done (see Open items at the end). The outline, pins and
+figures below are those of the current build.
 
 Clocks
 ------
@@ -35,16 +34,14 @@ which is the clock to output of the divider. The chip must deliver
 outside it means our constraints and flat timing are redone. Inside the
 block the ``axi_clk`` tree is built to the ``clk`` tree's insertion delay.
 
-Each bank has its own clock tree, which takes about 245 ps at SS (140 ps at
-FF) from the bank's ``clk`` pin to its flops (``make LEVEL=rjd_bank cts``).
-The top's tree must take that
-off each bank's ``clk`` pin, clocking it early by that much, so that top and
-bank registers at the bank ports see the same arrival. The block's insertion
-delay from its ``clk`` pin to its registers will therefore exceed 245 ps at
-SS. In flat timing of the latest routed top the mean arrival at the top's
-``clk`` flops is 481.8 ps at SS and 283.8 ps at FF from the ``clk`` pin
-(``runs/second-pass.rst``), and the partners' clocks are to be balanced
-against those figures.
+Each bank has its own clock tree, which takes 199.2 ps at SS and 121.1 ps
+at FF on average from the bank's ``clk`` pin to its flops (the bank's clock
+reports, written with its timing views). The top's tree takes that off each
+bank's ``clk`` pin, clocking it early by that much, so that top and bank
+registers at the bank ports see the same arrival. In flat timing of the
+current top the mean arrival at the top's ``clk`` flops is 488.7 ps at SS
+and 288.3 ps at FF from the ``clk`` pin (``runs/twelfth-pass.rst``), and
+the partners' clocks are to be balanced against those figures.
 
 In scan shift both clocks run at 100 MHz, with ``scan_en`` and ``test_mode``
 high and both resets held high (inactive) for the whole shift, since a clear
@@ -181,9 +178,20 @@ and 299 feed points), generated from the power grid by
 ``scripts/bump_sources.py`` into the ``[power]`` table of the top's sign-off
 configuration. With sparser bumps the top's 2% must be analysed again. The
 bank is analysed fed over its 16 M5 supply pins, as the top's mesh lands on
-them, and drops 0.36% (2.5 mV) on its workload. The sixteen SRAMs take about
+them, and drops 0.43% (3.0 mV) on its workload. The sixteen SRAMs take about
 52 mW, 3.2 mW each on the bank's workload. That figure rests on the SRAM's
 typical-only Liberty and is an estimate (R10).
+
+Slew at the bank pins
+---------------------
+
+The bank's Liberty views, written by OpenROAD's timing model writer, give
+its input pins no slew limit, so a timing session that reads them, the
+top's sign-off among them, judges no edge at a bank pin. The bank's first
+cells behind its inputs have the kit's 320 ps limit, and the bank's own
+wire to them adds a few ps. Any level that drives a bank must hold the
+edge at each bank input within that limit less the bank's wire, and judge
+it flat or against this note. The current top does not (Open items).
 
 Hand-off views
 --------------
@@ -221,43 +229,32 @@ clock-to-output at each corner.
 Open items
 ----------
 
-The block is not signed off. The bank partition is signed off (SIGNOFF
-PASS, ``runs/third-pass.rst``, and again from an empty build folder in
-``runs/fourth-pass.rst`` and ``runs/sixth-pass.rst``). The top's RTL has
-changed since its last sign-off (the reset assertion and the ``STATUS`` job
-count, ``runs/ninth-pass.rst``). The top at the current RTL has been built
-to GDS with no router violation (``runs/tenth-pass.rst``,
-``runs/eleventh-pass.rst``), but its full sign-off has not been run. The
-signed-off layout described next is that of the RTL before the change. The top as ``make`` built it from a clean checkout is described
-in ``runs/seventh-pass.rst``. Its sign-off run (sign-off of the second rebuild) is SIGNOFF OPEN: 27 checks
-pass, among them slack (setup +4.1 ps at SS, hold +2.4 ps at FF, both
-modes), electrical, clocks (port skew 39.6 ps at SS), routing and LVS, and
-one item is open:
+The bank partition is signed off: SIGNOFF PASS, 27 checks passed and none
+pending (``runs/twelfth-pass.rst``). The top at the current RTL is
+SIGNOFF OPEN: 28 checks pass, among them equiv,
+rtl, slack (setup +15.7 ps at SS, hold +2.4 ps at FF), clocks (port skew
+41.2 ps at FF against 44.45 ps), electrical, LVS and IR (1.51%); DRC is
+open on rule M4.W.3 over the SRAMs inside the banks alone, pending as a tool
+limit (``check-targets``' ``sram-landings`` stands in). The top at the
+current RTL has been built once, in steps; a rebuild should be signed off
+again rather than assumed to give these figures.
 
-- DRC rule M4.W.3 over the SRAMs inside the banks, pending as a tool limit
-  (``check-targets``' ``sram-landings`` stands in).
+Flat timing of the top with its eight banks meets setup (+11.9 ps at SS),
+hold (+2.4 ps at FF) and the bank clock residual (within 12.1 ps) in both
+modes, and fails its slew check: 1,228 pins of the banks' first cells see an
+edge over 320 ps at SS, up to 654.1 ps at ``g_bank[0].u_bank/hold4016/A``
+behind ``wr_odd[2]``, whose net from one top buffer reaches four banks. The
+top's flow left the nets into the banks out of its slew repair. The
+requirements' flat sign-off is therefore not met. A repair of those nets in
+the top's slew ECO alone was tried (``runs/twelfth-pass.rst``) and is not in
+the flow; the next build should repair them before the top's ECO routing,
+with the bank's input slew budget in the bank's views.
 
-That top was built in a clean clone by make in steps (the sixth pass's
-``make signoff`` run to routing, then ``make LEVEL=rjd_top gds`` from the
-ECO on, after the flow changes); one uninterrupted ``make signoff`` run
-with the current flow has not been made. Its slacks are thin (setup
-+4.1 ps, hold +2.4 ps): the top's ECO, post-route and slew ECO stages
-depend on the routing they get, and an integrator who rebuilds should
-expect to run sign-off on the result rather than assume these figures.
-
-equiv and rtl pass: synthesis names 201 flip-flops of the scoreboard's
-``limit``, ``commit_count`` and ``request_engine`` arrays after their RTL
+The top's netlist holds 17 RVT cells beside LVT and SLVT (three BUFx12f of
+the clock tree, set by the post-route clock balance and port-skew search,
+and 14 BUFx2 on hold paths), so an integrator's timing session needs the
+kit's RVT Liberty too. equiv and rtl
+pass: synthesis names the scoreboard's array flip-flops after their RTL
 elements (``commit_count[16][0]_reg``, not the wide memory words that Yosys
 makes of them), so the synthesized netlist in the hand-off, the final
 netlist and the RTL carry the same register names.
-
-Flat timing on that top meets setup and hold in both modes (setup
-+4.1 ps at SS, hold +2.4 ps at FF), with the bank clock residual within its
-20 ps (largest -10.7 ps at SS, +11.9 ps at FF). It reads the top SDC
-as the top's sign-off does: the port budgets count from the top's own
-registers, and in the shift mode the clock gates pass the clock. The bank
-branch's root buffer and the clock-tree roots of two read ports' slot 3 are
-RVT, set by the post-route clock balance and port-skew search; the top's
-netlist holds 40 RVT cells in all (those three BUFx12f and 37 BUFx2 on hold
-paths), so an integrator's timing session needs the kit's RVT Liberty
-besides LVT and SLVT.

@@ -817,88 +817,28 @@ Further checks beyond the bench:
 
 - ``scripts/check_floorplan.tcl`` runs in CI on the placed bank and holds it
   and the flow's settings to the floorplan and scan targets (utilization,
-  keep-outs, pin sides, macro orientation, chains, routing layers). It has
-  no targets for the top yet.
+  keep-outs, pin sides, macro orientation, chains, routing layers).
 - A scan shift simulation through every chain of both levels
   (``scripts/scan_shift.sh``), a short four-state simulation (Icarus) of the
-  netlist in which no control output is unknown after reset
+  final netlist in which no control output is unknown after reset
   (``scripts/reset_xcheck.sh``), and a check of the targets that neither the
   sign-off command nor the floorplan check measures
-  (``scripts/check_targets.tcl``). These are being added and have given no
-  result yet.
+  (``scripts/check_targets.tcl``), run by ``make LEVEL=... checks``.
 - Gate-level simulation of the synthesized and final netlists from random and
-  all-ones starts, by the sign-off command. It has not been run yet.
+  all-ones starts, by the sign-off command.
 
-The workload run at ``WQ_DEPTH`` 8, which would show the figure move with the
-write rate, has not been made.
+The workload run at ``WQ_DEPTH`` 8 is in the run record *Sizing-case
+throughput: scoreboard issue order* (``runs/throughput.rst``): the figure
+stays at 513 cycles.
 
-Results so far
---------------
+Results
+-------
 
-The block is placed at full size at both levels, and the bank is carried on
-through its clock tree and global route. Nothing is signed off.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 30 12 24
-
-   * - Figure
-     - Result
-     - Limit
-     - Run
-   * - Bank setup WNS at placement, SS, ideal clocks
-     - +76.8 ps
-     -
-     - ``make LEVEL=rjd_bank place``
-   * - Bank setup WNS at SS and hold WNS at FF after the clock tree
-     - +10.1 ps and +4.9 ps, 1,349 hold buffers
-     - 0 ps
-     - ``make LEVEL=rjd_bank cts``
-   * - Bank clock insertion to the flops, SS
-     - 245 ps mean, 231 to 261 ps
-     -
-     - ``make LEVEL=rjd_bank cts``
-   * - Bank setup and hold WNS after global route
-     - +23.9 ps and +1.9 ps, overflow 0
-     - 0 ps
-     - ``make LEVEL=rjd_bank grt``
-   * - Top setup WNS at placement, SS, banks as black boxes
-     - +2.2 ps
-     -
-     - ``make LEVEL=rjd_top place``
-   * - Top global route overflow, trunks alone and all nets
-     - 0 (5,739 trunk nets) and 0
-     - 0
-     - ``make LEVEL=rjd_top trunks``
-   * - ``symbol_cycles``
-     - 513
-     - 520
-     - bench, ``+test=workload``
-   * - ``read_latency``
-     - 10
-     - 13
-     - bench, ``+test=latency``
-   * - Coverage, lines and branches
-     - top 100% and 99.7%, bank 100% and 100%
-     - 90%
-     - ``signoff``, coverage
-   * - Mutants caught, all and control
-     - top 29 of 30 and 20 of 20, bank 29 of 30 and 20 of 20
-     - 85%, 70%
-     - ``signoff``, mutants
-
-The bank's worst path after the clock tree and after global route ends at a
-write-queue entry's clock-gate enable. The top's worst path at placement runs
-in the scoreboard's lane pick. Because the banks are black boxes there, the
-paths through the bank ports are not timed at the top yet. The placed top
-still has maximum-slew violations on the reset and ``test_mode`` fan-out (up
-to about 1,030 ps against 320 ps), which the stages after placement are to
-repair.
-
-The first full pass has run every level through routing, GDS and the full
-sign-off, flat timing across both levels, and our own checks on the final
-netlists. Its results and the misses that remain are in the run records
-(``runs/first-full-pass.rst``) and in ``signoff/pending``.
+The README's targets table gives the figures of the current build, each
+with the run that made it, and ``runs/`` holds the records. The bank
+partition is signed off. The top is built to GDS; its flat timing meets
+setup, hold and the bank clock residual, and misses the slew limit at the
+banks' first cells behind their inputs, so the block is not done.
 
 Sign-off plan
 -------------
@@ -910,8 +850,9 @@ then ``rjd_top``, each in the ``func`` and ``shift`` modes at the SS corner
 our own scripts cover what it does not measure:
 
 - Flat timing across both levels with extracted parasitics at SS and FF. It
-  also gives the residual clock skew at the bank pins and the hold cells added
-  at the top.
+  also gives the residual clock skew at the bank pins, and holds every pin of
+  both levels to its slew and capacitance limits, which the top's sign-off
+  cannot judge at the bank pins, since the bank's views give them none.
 - The scan shift simulation and the four-state reset simulation above.
 - The floorplan and scan targets (utilization, keep-outs, pin sides, macro
   orientation, chains, routing layers, channel width, outline ratio and the

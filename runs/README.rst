@@ -116,4 +116,12 @@ Date   Level       Stage reached        Setup WNS   TNS        Hold WNS   Overfl
 12-25  rjd_top     11th, ECO route      -21.9 ps    -21.9 ps   +0.7 ps    n/a         0         n/a    7,202       eleventh-pass.rst
 12-25  rjd_top     11th, post-route     -18.5 ps    -18.5 ps   +2.4 ps    n/a         0         n/a    7,202       eleventh-pass.rst
 12-25  rjd_top     11th, finish         -17.1 ps    -17.1 ps   +3.4 ps    n/a         0         n/a    7,218       eleventh-pass.rst
+12-25  rjd_top     11th, full sign-off  +15.7 ps    0          +3.4 ps    n/a         976       51912  7,218       twelfth-pass.rst
+12-25  rjd_bank    sign-off, PASS       +8.3 ps     0          +3.6 ps    n/a         0         18405  2,576       twelfth-pass.rst
+12-25  both        flat timing, slew    +11.9 ps    0          +3.4 ps    n/a         n/a       n/a    n/a         twelfth-pass.rst
+12-25  rjd_top     trial, bank pins     +15.7 ps    0          +0.9 ps    n/a         0         n/a    7,670       twelfth-pass.rst
+12-25  both        flat timing, trial   +11.8 ps    0          +0.9 ps    n/a         n/a       n/a    n/a         twelfth-pass.rst
+12-25  rjd_top     finish, port skew    -14.1 ps    -14.1 ps   +2.4 ps    n/a         0         51912  7,218       twelfth-pass.rst
+12-25  rjd_top     full sign-off, OPEN  +15.7 ps    0          +2.4 ps    n/a         976       51912  7,218       twelfth-pass.rst
+12-25  both        flat timing (15)     +11.9 ps    0          +2.4 ps    n/a         n/a       n/a    n/a         twelfth-pass.rst
 =====  ==========  ===================  ==========  =========  =========  ==========  ========  =====  ==========  ======================
