@@ -217,7 +217,14 @@ Checks on the same database
   PASS, 286,277 states in 93 s (rumur installed from Debian for it on this
   machine).
 - CI on a clean clone of f2c3729 (``CI=true HOME= bash .ci/run``): 9 passed,
-  0 failed, 1,033 s.
+  0 failed, 1,033 s; on a clean clone of f0bcdde, the records' commit: 9
+  passed, 0 failed, 992 s.
+- A make of the bank in the main build folder after the records ran its ECO
+  again: the eleventh pass had copied the bank ECO's stamps from the scratch
+  rebuild, so they were newer than the databases beside them, which that
+  rebuild had shown equal byte for byte. Its ``eco_placed.odb`` came out
+  equal again (sha256) before the ECO routing was stopped; the files' times
+  were then set in stage order, and make runs nothing at either level.
 
 
 What was not done
